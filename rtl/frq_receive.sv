@@ -63,13 +63,17 @@ module frq_receive (
   // still full breaks the protocol and is dropped.
   assign capture = link_rx_valid && rst_n && !entry_valid[write_pointer];
 
+  // The entry at the write pointer takes the link's flit in every cycle while it is
+  // empty, whether or not a flit arrives: its gate enable then comes from flops only,
+  // not from link_rx_valid, which arrives late in the cycle. Once capture sets the
+  // entry valid, its gate stays shut until the entry is freed, so the flit stays.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic         entry_clock;
     logic [522:0] stored;
 
     frq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture && (write_pointer == 3'(index))),
+      .enable      ((write_pointer == 3'(index)) && !entry_valid[index]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
