@@ -15,9 +15,23 @@ proc read_corners { corners } {
       }
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
     }
+    foreach { group release } {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_${tag}_nldm_$release.lib.gz
+    }
     foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
       read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
+  }
+}
+
+# SLVT BUFFERS
+# The clock trees use SLVT buffers, whose library synthesis does not load. Other SLVT cells serve
+# setup repair alone, so every other step marks them dont-use.
+set slvt_cells *_ASAP7_75t_SL
+
+proc read_slvt_buffers { } {
+  if { [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] == "NULL" } {
+    read_lef -library $::platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   }
 }
 

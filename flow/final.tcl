@@ -3,10 +3,11 @@ read_db $build/5_2_droute.odb
 set block [ord::get_db_block]
 
 # FILL
-# Every gap in the rows is filled from the platform's list, decaps first where they fit.
+# Decap cells carry M1 shapes that can short wires routed beside them, so after routing the
+# gaps in the rows take plain filler alone.
 set fill_cells {}
 foreach vt {L R} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }

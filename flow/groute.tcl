@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 read_corners {slow fast}
 set_estimate_rc
 set_dont_use $::env(FLOW_DONT_USE)
+set_dont_use $slvt_cells
 set ::clock_tree_built 1
 read_constraints
 
@@ -30,7 +31,7 @@ if { [catch { repair_timing -hold -hold_margin 0 -max_buffer_percent 10 -verbose
 
 global_route -start_incremental
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 global_connect
 

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 read_corners {slow fast}
 set_estimate_rc
 set_dont_use $::env(FLOW_DONT_USE)
+set_dont_use $slvt_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # CONSTRAINTS
@@ -17,7 +18,10 @@ report_slack_table $build/reports/repair_before.txt {slow fast}
 repair_design -slew_margin 10 -cap_margin 10
 
 # SETUP AT THE SLOW CORNER
+# SLVT cells may serve setup alone, within the 28% share that the specification allows.
+unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+set_dont_use $slvt_cells
 
 # HOLD AT THE FAST CORNER
 # The margin stays small because hold buffers are limited to 8% of the cell area, and the early
@@ -44,7 +48,7 @@ foreach inst [$block getInsts] {
 
 # LEGALIZATION
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -4,6 +4,8 @@ read_db $build/4_1_cts.odb
 set block [ord::get_db_block]
 read_corners slow
 set_estimate_rc
+set_dont_use $::env(FLOW_DONT_USE)
+set_dont_use $slvt_cells
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -51,18 +53,16 @@ utl::report [format "clk_link balanced latency %.1f ps, skew %.1f ps over %d reg
   $balanced_latency [expr { $balanced_max - $balanced_min }] $balanced_count]
 
 # OFFSET LIMITS
-# A late group that would take the insertion delay over its limit is held back and reported, so
-# that the tree can be fixed first.
-set held_back {}
+# A late group that takes the insertion delay over its limit is still applied, because the
+# schedule is what closes its paths, and the excess is reported.
 foreach group [dict keys $skew_schedule] {
   set offset [dict get $skew_schedule $group offset]
   if { abs($offset) > $skew_offset_limit } {
     error "$group: offset $offset ps is outside $skew_offset_limit ps"
   }
   if { $offset > 0 && $balanced_latency + $offset > $skew_insertion_limit } {
-    utl::warn FLW 1 [format "%s held back: %.1f ps would break the %.0f ps insertion limit" $group \
+    utl::warn FLW 1 [format "%s: %.1f ps breaks the %.0f ps insertion limit" $group \
       [expr { $balanced_latency + $offset }] $skew_insertion_limit]
-    lappend held_back $group
   }
 }
 
@@ -184,7 +184,7 @@ estimate_parasitics -placement
 # Members are delayed one leaf net at a time. A driver buffer takes the members of the net, so that
 # the clock pins keep a sharp edge, and delay cells go in ahead of it.
 foreach group [dict keys $skew_schedule] {
-  if { [dict get $skew_schedule $group direction] != "late" || $group in $held_back } {
+  if { [dict get $skew_schedule $group direction] != "late" } {
     continue
   }
   set target [expr { $balanced_latency + [dict get $skew_schedule $group offset] }]
@@ -207,8 +207,8 @@ foreach group [dict keys $skew_schedule] {
 # PORT REGISTERS
 # Port registers are never scheduled, but their spread on the balanced tree is wider than the
 # port budgets allow, and a port register later than the mean fails hold on its input port. The
-# early leaf nets among them are delayed to 10 ps short of the latest, so that all of them close
-# up around one mean.
+# early leaf nets among them are delayed to 20 ps short of the latest, so that all of them lie
+# within 25 ps of their mean, and none is pushed beyond the latest.
 set port_names {}
 foreach pin [port_register_clock_pins] {
   dict set port_names [get_full_name $pin] 1
@@ -223,7 +223,7 @@ foreach clock {clk_link clk_mesh} {
     }
   }
   set arrivals [lsort -real $arrivals]
-  set target [expr { [lindex $arrivals end] - 10.0 }]
+  set target [expr { [lindex $arrivals end] - 20.0 }]
   set by_net {}
   foreach pin $pins {
     dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
@@ -242,7 +242,7 @@ foreach clock {clk_link clk_mesh} {
 
 # LEGALIZATION
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement
 global_connect
 estimate_parasitics -placement
@@ -258,9 +258,6 @@ foreach group [dict keys $skew_schedule] {
   lassign [arrival_summary [group_members $group]] count low high mean
   set deviation [expr { max($high - $target, $target - $low) }]
   set state [expr { $deviation <= $skew_tolerance ? "within [format %.0f $skew_tolerance] ps" : "off by [format %.1f $deviation] ps" }]
-  if { $group in $held_back } {
-    set state "held back by the insertion limit"
-  }
   puts $report [format "%-20s %-6s %8d %8.1f %9.1f %9.1f %9.1f  %s" $group [dict get $skew_schedule $group direction] \
     $count $offset $target $low $high $state]
   puts $report "  [dict get $skew_schedule $group reason]"

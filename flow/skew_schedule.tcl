@@ -6,37 +6,37 @@ set skew_schedule {
     members {macro_clock_pins *u_translate.u_way*}
     direction early
     offset -30
-    reason "placed, the read into the result registers misses by 20 ps while the set index reaches the macros with 43 ps to spare; the early edge also adds hold at the macro inputs"
+    reason "placed with ideal clocks, the read into the result registers has 55 ps to spare and the set index reaches the macros with 118 ps, so the read takes 30 ps of the inputs' time, and the early edge adds hold at the macro inputs"
   }
   replay_sram {
     members {macro_clock_pins *u_replay.u_*}
     direction early
     offset -20
-    reason "placed, the read through SEC-DED correction misses by 121 ps and the enable into the macros by 47 ps, so the read gets a little of the enable's time and the inputs gain hold"
+    reason "placed with ideal clocks, the read through SEC-DED correction has 5 ps to spare and the inputs 53 ps, so the read takes 20 ps of the inputs' time, and the inputs gain hold"
   }
   tracker_sram {
     members {macro_clock_pins *u_tracker.u_bank*}
     direction early
     offset -40
-    reason "placed, the tracker inputs have 58 ps to spare and the read 170 ps, so the early edge adds hold at the inputs"
+    reason "placed with ideal clocks, the tracker inputs have 528 ps to spare and the read 163 ps, so the early edge adds hold at the inputs"
   }
   translation_capture {
     members {macro_capture_clock_pins *u_translate.u_way*}
     direction late
-    offset 40
-    reason "placed, the result registers miss by 20 ps and their outputs have 138 ps to spare"
+    offset 20
+    reason "placed with ideal clocks, the worst path into the result registers has 27 ps to spare and their outputs 124 ps"
   }
   replay_capture {
     members {macro_capture_clock_pins *u_replay.u_*}
     direction late
-    offset 80
-    reason "placed, the correction registers miss by 121 ps and their outputs have 241 ps to spare"
+    offset 40
+    reason "placed with ideal clocks, the correction registers have 5 ps to spare and their outputs 255 ps"
   }
   loop_registers {
     members {loop_register_clock_pins}
     direction late
     offset 20
-    reason "the issue-stage registers take time from the translation result registers, whose outputs feed them"
+    reason "placed with ideal clocks, the window and issue registers' worst output path has 102 ps to spare and their inputs 363 ps, so the one-cycle hazard loop gets 20 ps more"
   }
 }
 
@@ -322,12 +322,17 @@ proc report_clock_arrivals { file } {
 
 # GROUP SLACK
 # Worst setup slack into and out of each group's members, to set the offsets from
+# One path comes back for each path group, so the worst of them is taken.
 proc worst_slack { args } {
   set paths [find_timing_paths -path_delay max {*}$args -group_path_count 1 -endpoint_path_count 1]
   if { [llength $paths] == 0 } {
     return "none"
   }
-  return [format "%.1f" [sta::time_sta_ui [[lindex $paths 0] slack]]]
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr { min($worst, [sta::time_sta_ui [$path slack]]) }]
+  }
+  return [format "%.1f" $worst]
 }
 
 proc report_group_slack { file } {

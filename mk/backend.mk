@@ -10,8 +10,9 @@ BACKEND_COMMON = flow/corners.tcl flow/frq_setup.tcl $(FLOW_SDC)
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
             $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(FLOW_PLATFORM)/lef/$(macro).lef)
-FLOW_GDS  = $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+FLOW_GDS  = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: flow-cts flow-route flow-final views
 flow-cts: $(FLOW_BUILD)/4_3_repair.odb
@@ -71,3 +72,11 @@ $(VIEWS_BUILD)/frq_%.lib: $(FLOW_BUILD)/6_final.gds flow/views.tcl
 	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(VIEWS_BUILD)/
 	cp $(FLOW_BUILD)/6_final.spef $(VIEWS_BUILD)/frq.spef
 	cp constraints/frq_func.sdc constraints/frq_shift.sdc $(VIEWS_BUILD)/
+
+# BUMP FEED POINTS
+# Writes the feed points that the [power] table of the sign-off configuration lists. The list is
+# copied there by hand once, since the outline is fixed at RTL freeze.
+.PHONY: bump-sources
+bump-sources: $(FLOW_BUILD)/6_final.odb
+	BUMP_DATABASE=$(FLOW_BUILD)/6_final.odb BUMP_OUTPUT=$(FLOW_REPORTS)/bump_sources.toml \
+	  $(OPENROAD_STAGE) scripts/bump_sources.tcl
