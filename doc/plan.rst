@@ -423,26 +423,29 @@ gives. The block is one flat level, so it takes the whole 2% from its feed point
 Clock structure and skew schedule
 =================================
 
-Each clock is a tree of its own from its port. The ``clk_link`` tree is built from the
-middle of the die with a balanced latency of about 250 ps, and it cannot go much below
-220 ps from the south-middle clock pin. Skew outside the scheduled groups is at most
-80 ps. Port registers are balanced as one group within 25 ps of their mean arrival on
-``clk_link`` and 20 ps on ``clk_mesh``, because sign-off holds them within 5% of the
-period of the mean. The ``clk_mesh`` tree reaches the two mesh stages with at most
+Each clock is a tree of its own from its port. A wide SLVT buffer stands beside each clock
+pin and drives the wire to the tree's root at the centre of the sinks, because the port's
+own driver is only a BUFx4. The trees are built from SLVT buffers (BUFx4f to BUFx12),
+estimated on M5, and every clock gate with more than 20 sinks is split into copies of at
+most 20 sinks, each placed at its cluster's centre, so that the gates sit at the leaves
+and the ungated registers are not padded to the gated branches' depth. The SRAM clock
+pins are taken off the tree before it is built and hung on it by the skew stage.
+
+Skew outside the scheduled groups is at most 80 ps. Port registers are balanced as one
+group within 25 ps of their mean arrival on ``clk_link`` and 20 ps on ``clk_mesh``,
+because sign-off holds them near the mean. The skew stage delays the early ones to 20 ps
+short of the latest. The ``clk_mesh`` tree reaches the two mesh stages with at most
 350 ps of insertion and 80 ps of skew. Port registers are never scheduled.
 
 Offsets are scheduled for the groups below, each within ±120 ps of the balanced latency
-and reached within 15 ps. Insertion delay, offsets included, stays under 350 ps, so a
-late offset is at most 350 ps less the measured balanced latency (about +100 ps at
-250 ps). Early offsets keep the full 120 ps. The values are set from placed timing and
-applied after the balanced tree, by adding delay on the leaf nets of the late groups
-and by hanging the early macros higher in the tree.
-
-The first schedule below was set from the placed paths of the first placement (run 02
-in ``runs/``) and is kept with its reasons in ``flow/skew_schedule.tcl``. On that
-placement the balanced latency was about 414 ps, so the late groups could not yet be
-applied within the insertion limit, and the offsets must be set again from the current
-placement once the tree is lower.
+and reached within 15 ps. Insertion delay, offsets included, must stay under 350 ps, so a
+late offset can be at most 350 ps less the balanced latency. The balanced ``clk_link``
+latency is 342.5 ps (run 07), which leaves no room for the late groups. They are still
+applied, because they close the SRAM read paths, and the insertion limit stays open. The
+values are set from placed timing with ideal clocks, and applied after the balanced tree,
+by adding delay on the leaf nets of the late groups and by hanging the early macros
+higher in the tree. ``flow/skew_schedule.tcl`` keeps each offset with its reason, and the
+skew stage reports the target and the latency reached for each group.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +466,7 @@ placement once the tree is lower.
      - translation result registers
      - late
      - compare, parity and way select
-     - +40
+     - +20
    * - replay SRAM clocks
      - ``clk`` of the five replay macros
      - early
@@ -473,7 +476,7 @@ placement once the tree is lower.
      - correction registers, one stage ahead of the ``link_tx`` output register
      - late
      - SEC-DED correction
-     - +80
+     - +40
    * - tracker SRAM clocks
      - ``wclk`` and ``rclk`` of both tracker macros
      - early

@@ -36,7 +36,7 @@ set skew_schedule {
     members {loop_register_clock_pins}
     direction late
     offset 20
-    reason "placed with ideal clocks, the window and issue registers' worst output path has 102 ps to spare and their inputs 363 ps, so the one-cycle hazard loop gets 20 ps more"
+    reason "placed with ideal clocks, the hazard match and issue decision into the window and issue registers have 17 ps to spare and the paths out of them 102 ps"
   }
 }
 

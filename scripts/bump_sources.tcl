@@ -1,6 +1,6 @@
 # Writes the [power] feed points of the sign-off configuration. The bumps of each supply stand on
-# a 50 um grid, VSS shifted from VDD by 25 um in x and y, and each feeds the M9 strap of its net
-# that lies nearest to it.
+# a 50 um grid, VSS shifted from VDD by 25 um in x and y. A bump is a 16 um pad, so it feeds every
+# M9 strap of its net that passes under it, at three points along each strap.
 read_db $::env(BUMP_DATABASE)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -20,31 +20,32 @@ proc strap_lines { net_name } {
   return $lines
 }
 
-# The point on the nearest strap: the bump's position along the strap is kept, and the other
-# coordinate moves onto the strap's centre line.
-proc nearest_point { lines x y } {
-  set best ""
-  set best_distance 1e18
+# Points under the pad on each strap of the net that crosses it
+set pad_half 8.0
+proc pad_points { lines x y } {
+  set half [expr { round($::pad_half * $::units) }]
+  set points {}
   foreach line $lines {
     lassign $line x0 y0 x1 y1
     if { $x1 - $x0 > $y1 - $y0 } {
-      if { $x < $x0 || $x > $x1 } {
+      set centre [expr { ($y0 + $y1) / 2 }]
+      if { abs($centre - $y) > $half || $x < $x0 || $x > $x1 } {
         continue
       }
-      set point [list $x [expr { ($y0 + $y1) / 2 }]]
+      foreach step {-1 0 1} {
+        lappend points [list [expr { $x + $step * $half * 3 / 4 }] $centre]
+      }
     } else {
-      if { $y < $y0 || $y > $y1 } {
+      set centre [expr { ($x0 + $x1) / 2 }]
+      if { abs($centre - $x) > $half || $y < $y0 || $y > $y1 } {
         continue
       }
-      set point [list [expr { ($x0 + $x1) / 2 }] $y]
-    }
-    set distance [expr { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) }]
-    if { $distance < $best_distance } {
-      set best_distance $distance
-      set best $point
+      foreach step {-1 0 1} {
+        lappend points [list $centre [expr { $y + $step * $half * 3 / 4 }]]
+      }
     }
   }
-  return $best
+  return $points
 }
 
 set die [$block getDieArea]
@@ -58,14 +59,13 @@ foreach { net shift } {VDD 25.0 VSS 0.0} {
   set points {}
   for { set x [expr { $shift + $pitch / 2 }] } { $x * $units < [$die xMax] } { set x [expr { $x + $pitch }] } {
     for { set y [expr { $shift + $pitch / 2 }] } { $y * $units < [$die yMax] } { set y [expr { $y + $pitch }] } {
-      set point [nearest_point $lines [expr { round($x * $units) }] [expr { round($y * $units) }]]
-      if { $point != "" } {
+      foreach point [pad_points $lines [expr { round($x * $units) }] [expr { round($y * $units) }]] {
         lassign $point px py
         lappend points [format {["M9", %.3f, %.3f]} [expr { double($px) / $units }] [expr { double($py) / $units }]]
       }
     }
   }
   puts $output "sources.$net = \[\n  [join $points ",\n  "],\n\]"
-  utl::report "$net: [llength $points] bumps"
+  utl::report "$net: [llength $points] feed points"
 }
 close $output

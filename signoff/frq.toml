@@ -32,12 +32,135 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # POWER
 
-# VDD and VSS feed points are bumps on M9 at a 50 um pitch for each net, with VSS offset from VDD by 25 um.
-# They are added here as sources.VDD and sources.VSS once the die is fixed at RTL freeze.
+# VDD and VSS are fed from 16 um bumps at a 50 um pitch for each net, VSS offset from VDD by 25 um
+# in x and y. Each bump feeds the M9 straps of its net under it at three points each. The lists
+# below were written by scripts/bump_sources.tcl (make bump-sources) for the outline fixed at RTL
+# freeze.
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+sources.VDD = [
+  ["M9", 57.080, 44.000],
+  ["M9", 57.080, 50.000],
+  ["M9", 57.080, 56.000],
+  ["M9", 46.280, 44.000],
+  ["M9", 46.280, 50.000],
+  ["M9", 46.280, 56.000],
+  ["M9", 57.080, 94.000],
+  ["M9", 57.080, 100.000],
+  ["M9", 57.080, 106.000],
+  ["M9", 46.280, 94.000],
+  ["M9", 46.280, 100.000],
+  ["M9", 46.280, 106.000],
+  ["M9", 57.080, 144.000],
+  ["M9", 57.080, 150.000],
+  ["M9", 57.080, 156.000],
+  ["M9", 46.280, 144.000],
+  ["M9", 46.280, 150.000],
+  ["M9", 46.280, 156.000],
+  ["M9", 100.280, 44.000],
+  ["M9", 100.280, 50.000],
+  ["M9", 100.280, 56.000],
+  ["M9", 100.280, 94.000],
+  ["M9", 100.280, 100.000],
+  ["M9", 100.280, 106.000],
+  ["M9", 100.280, 144.000],
+  ["M9", 100.280, 150.000],
+  ["M9", 100.280, 156.000],
+  ["M9", 154.280, 44.000],
+  ["M9", 154.280, 50.000],
+  ["M9", 154.280, 56.000],
+  ["M9", 143.480, 44.000],
+  ["M9", 143.480, 50.000],
+  ["M9", 143.480, 56.000],
+  ["M9", 154.280, 94.000],
+  ["M9", 154.280, 100.000],
+  ["M9", 154.280, 106.000],
+  ["M9", 143.480, 94.000],
+  ["M9", 143.480, 100.000],
+  ["M9", 143.480, 106.000],
+  ["M9", 154.280, 144.000],
+  ["M9", 154.280, 150.000],
+  ["M9", 154.280, 156.000],
+  ["M9", 143.480, 144.000],
+  ["M9", 143.480, 150.000],
+  ["M9", 143.480, 156.000],
+  ["M9", 197.480, 44.000],
+  ["M9", 197.480, 50.000],
+  ["M9", 197.480, 56.000],
+  ["M9", 197.480, 94.000],
+  ["M9", 197.480, 100.000],
+  ["M9", 197.480, 106.000],
+  ["M9", 197.480, 144.000],
+  ["M9", 197.480, 150.000],
+  ["M9", 197.480, 156.000],
+]
+sources.VSS = [
+  ["M9", 30.080, 19.000],
+  ["M9", 30.080, 25.000],
+  ["M9", 30.080, 31.000],
+  ["M9", 19.280, 19.000],
+  ["M9", 19.280, 25.000],
+  ["M9", 19.280, 31.000],
+  ["M9", 30.080, 69.000],
+  ["M9", 30.080, 75.000],
+  ["M9", 30.080, 81.000],
+  ["M9", 19.280, 69.000],
+  ["M9", 19.280, 75.000],
+  ["M9", 19.280, 81.000],
+  ["M9", 30.080, 119.000],
+  ["M9", 30.080, 125.000],
+  ["M9", 30.080, 131.000],
+  ["M9", 19.280, 119.000],
+  ["M9", 19.280, 125.000],
+  ["M9", 19.280, 131.000],
+  ["M9", 73.280, 19.000],
+  ["M9", 73.280, 25.000],
+  ["M9", 73.280, 31.000],
+  ["M9", 73.280, 69.000],
+  ["M9", 73.280, 75.000],
+  ["M9", 73.280, 81.000],
+  ["M9", 73.280, 119.000],
+  ["M9", 73.280, 125.000],
+  ["M9", 73.280, 131.000],
+  ["M9", 127.280, 19.000],
+  ["M9", 127.280, 25.000],
+  ["M9", 127.280, 31.000],
+  ["M9", 127.280, 69.000],
+  ["M9", 127.280, 75.000],
+  ["M9", 127.280, 81.000],
+  ["M9", 127.280, 119.000],
+  ["M9", 127.280, 125.000],
+  ["M9", 127.280, 131.000],
+  ["M9", 181.280, 19.000],
+  ["M9", 181.280, 25.000],
+  ["M9", 181.280, 31.000],
+  ["M9", 170.480, 19.000],
+  ["M9", 170.480, 25.000],
+  ["M9", 170.480, 31.000],
+  ["M9", 181.280, 69.000],
+  ["M9", 181.280, 75.000],
+  ["M9", 181.280, 81.000],
+  ["M9", 170.480, 69.000],
+  ["M9", 170.480, 75.000],
+  ["M9", 170.480, 81.000],
+  ["M9", 181.280, 119.000],
+  ["M9", 181.280, 125.000],
+  ["M9", 181.280, 131.000],
+  ["M9", 170.480, 119.000],
+  ["M9", 170.480, 125.000],
+  ["M9", 170.480, 131.000],
+  ["M9", 224.480, 19.000],
+  ["M9", 224.480, 25.000],
+  ["M9", 224.480, 31.000],
+  ["M9", 224.480, 69.000],
+  ["M9", 224.480, 75.000],
+  ["M9", 224.480, 81.000],
+  ["M9", 224.480, 119.000],
+  ["M9", 224.480, 125.000],
+  ["M9", 224.480, 131.000],
+]
 
 # SCAN
 
