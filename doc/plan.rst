@@ -313,6 +313,15 @@ east and 4.32 µm on the south and north. Before synthesis we estimated 8,900 µ
 cells after the swap and a core of about 232 by 155 µm. The extra 650 µm² of cells
 moved the core by about 5 by 3 µm.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stood for run 07, the first pass to GDS, whose last RTL change
+opened the receive entry gates from flops alone. The outline is fixed from here: a die of
+249.48 by 166.32 µm (41,494 µm²) with a core of 236.52 by 157.68 µm. A later RTL change
+needs a reason from a report, a review or a failing test, and goes through the whole flow
+again.
+
 Arrangement
 -----------
 

@@ -80,3 +80,9 @@ $(VIEWS_BUILD)/frq_%.lib: $(FLOW_BUILD)/6_final.gds flow/views.tcl
 bump-sources: $(FLOW_BUILD)/6_final.odb
 	BUMP_DATABASE=$(FLOW_BUILD)/6_final.odb BUMP_OUTPUT=$(FLOW_REPORTS)/bump_sources.toml \
 	  $(OPENROAD_STAGE) scripts/bump_sources.tcl
+
+# LAYOUT PICTURE
+# The README's picture, one colour for each unit, drawn from the final database.
+.PHONY: picture
+picture: $(FLOW_BUILD)/6_final.odb
+	openroad -python -no_splash scripts/unit_picture.py $(FLOW_BUILD)/6_final.odb doc/layout.png

@@ -1,5 +1,6 @@
 include = "signoff/frq.limits.toml"
 design = "design.json"
+patience = 3                      # one flat level of about 72,000 cells after routing
 
 [files]
 synth = "build/flow/1_synth.v"
