@@ -16,6 +16,7 @@ run   description                        stage       WNS (ps)    TNS (ps)    hol
 04    back-end trial on run 02           groute      -554        -149,431    -63.0    0         \-     \-           11,153 um2
 05    gate copies before the tree        cts         \-          \-          \-       \-        \-     \-           \-
 06    tree and schedule on run 03        skew        -941.7      -321,898    -87.1    \-        \-     \-           \-
+07    first full pass, frozen RTL        groute      -7.2        -95.8       -8.0     0         \-     71,194       12,144 um2
 ====  =================================  ==========  ==========  ==========  =======  ========  =====  ===========  ================
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:

@@ -9,73 +9,74 @@ control, keeping every flit with SEC-DED until the link acknowledges it. Complet
 configuration and error counters sit on a register ring. The block is built on ASAP7 at 1.0 GHz as
 one flat level `frq`, with 9 SRAM macros.
 
-![placed layout](doc/layout.png)
+![layout](doc/layout.png)
 
-The picture is the placed design of run 03 (commit 74272c7), one colour for each unit: host input
-(orange), translation (red), window (pink), issue (yellow), tracker (violet), response (green),
-transmit and replay (light blue), receive (dark blue), mesh stages (grey, in the corridor), ring
-(black), SRAM macros (dark grey).
+The picture is the globally routed design of run 07 (commit 6ee74a1), one colour for each unit:
+host input (orange), translation (red), window (pink), issue (yellow), tracker (violet), response
+(green), transmit and replay (light blue), receive (dark blue), mesh stages (grey, at the ends of the
+corridor), ring (black), SRAM macros (dark grey). `make picture` draws it from the final database.
 
-**Status: not signed off.** The block has been taken through placement at full size. The clock
-tree, skew schedule, routing, GDS and a whole sign-off run have not yet been run on this placement,
-so the timing, power, IR, DRC and LVS checks of the sign-off command have no figure yet. RTL freeze
-is not declared. What is open is listed under "Open items" below and in `signoff/pending`.
+**Status: not signed off.** RTL freeze is declared (see the plan's "RTL freeze"), and the outline is
+fixed at 249.48 x 166.32 um. Run 07 took the frozen RTL through the clock trees, the skew schedule,
+repair and global route with no overflow; detailed routing, fill, GDS and the whole sign-off run
+were still running on that database when these figures were written, so the routed, power, IR, DRC
+and LVS checks have no figure yet. What is open is listed under "Open items" below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures name their run (see `runs/`); "not run" means no figure exists yet.
+Figures name their run (see `runs/`). Unless a row says otherwise, timing is at SS for setup and FF
+for hold, from the flow's own reports with global-route parasitics, and clock figures are from
+`make checks` on the global-route database of run 07 (placement parasitics).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| requests accepted per 1000 cycles, workload and reads alone | at least 1000 | 1000 and 1000 | bench, commit 74272c7 |
-| request to header flit without contention | at most 7 cycles | 7 | bench latency run, commit 74272c7 |
-| bench runs, coverage | all pass, 90% lines and branches | 11 of 11; 99.7% lines, 99.3% branches | CI run of commit 74272c7 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff mutants with the window fill test (bench after 74272c7) |
-| instances at first synthesis | about 48,000 | 61,156 at depth 96; 51,000 at depth 64 | runs 01 and 03 |
+| requests accepted per 1000 cycles, workload and reads alone | at least 1000 | 1000 and 1000 | bench, commit ea9a51d |
+| request to header flit without contention | at most 7 cycles | 7 | bench latency run, commit ea9a51d |
+| bench runs, coverage | all pass, 90% lines and branches | 11 of 11; 99.7% lines, 99.3% branches | sign-off function checks, commit ea9a51d |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | same run |
+| instances | about 48,000 | 51,098 at synthesis, 71,194 after repair | run 07 |
 | write-window depth | 64 to 128 | 64 | run 01 |
-| utilization after the scan swap | 48% | 48.17% (core 236.52 x 157.68 um, die 249.48 x 166.32 um) | run 03 |
-| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops | run 03 |
-| clk_link setup at SS, placed, ideal clock | WNS at least -50 ps before the tree | -7.5 ps (TNS -13.5 ps, 3 endpoints) | run 03 |
-| clk_mesh setup at SS, placed | as above | 0 ps | run 03 |
-| global route overflow at placement | 0 | 0 | run 03 |
-| constraints (early check: sdc, constrained, exceptions, taps) | pass | pass | CI run of commit 74272c7 |
-| clk_link insertion, offsets included | at most 350 ps | not run on this placement | |
-| clk_link skew outside the scheduled groups | at most 80 ps | not run on this placement | |
-| scheduled offsets | within 120 ps, each within 15 ps of schedule | not run on this placement | |
-| clk_mesh insertion and skew | at most 350 ps and 80 ps | not run on this placement | |
-| setup and hold at SS, TT, FF after routing | no negative slack | not run | |
-| hold buffers at FF | under 8% of cell area | not run on this placement | |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | run 03 |
+| utilization after the scan swap | 48% | 48.26% (core 236.52 x 157.68 um, die 249.48 x 166.32 um) | run 07 |
+| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the global-route netlist | run 07 |
+| clk_link setup at SS | no negative slack | -7.2 ps, TNS -95.8 ps, 30 endpoints (global route) | run 07 |
+| clk_link hold at FF | no negative slack | -8.0 ps, TNS -184.0 ps, 126 endpoints (global route) | run 07 |
+| clk_mesh setup and hold | no negative slack | 0 ps and -0.3 ps (3 endpoints) | run 07 |
+| global route overflow | 0 | 0 | run 07 |
+| clk_link insertion, offsets included | at most 350 ps | **396.8 ps** (balanced tree 311.6 to 373.0 ps, mean 348.1 ps) | run 07 |
+| clk_link skew outside the scheduled groups | at most 80 ps | 61.3 ps | run 07 |
+| clk_link port registers | within 25 ps of their mean | 20.9 ps | run 07 |
+| scheduled offsets | within 120 ps, each within 15 ps of schedule | five groups within 15 ps; **loop registers 19.4 ps away** | run 07 |
+| clk_mesh insertion and skew | at most 350 ps and 80 ps | 262.7 ps and 18.6 ps; port registers 14.1 ps from their mean (limit 20) | run 07 |
+| hold buffers at FF | under 8% of cell area | 4.70% | run 07 |
+| SLVT share | at most 28% of cells | 5.94% | run 07 |
+| setup and hold after routing, func and shift at SS, TT and FF | no negative slack | not run | |
 | static IR drop per rail | within 2% | not run | |
 | DRC, LVS | clean | not run | |
 
-A trial of the back-end stages through global route on the earlier placement of run 02 (run 04) gave
-a balanced clk_link latency of about 414 ps, above the 350 ps insertion limit, which left no room for
-the late offsets, and port registers spread over 74 ps. The project's clock check failed insertion
-(476 ps), skew (93 ps), port registers (57 ps from the mean) and the late groups' landing; those
-figures stand in `signoff/pending`. The early SRAM groups landed within 15 ps, clk_mesh met its
-limits (267 to 287 ps), and hold buffers were 4.2% of cell area. Splitting the large clock gates into
-copies of at most 32 sinks (run 05, now part of the clock tree stage) took the clk_link tree on the
-run 03 placement from a mean of 511 ps and a spread of 168 ps to 412 ps and 85 ps, still above the
-insertion limit. On the run 03 placement (run 06) the tree with gate copies gave 401 ps mean and
-81 ps spread, and setup with the tree fell to -941.7 ps before repair (hold -87.1 ps at FF). The
-worst path is the receive buffer's clock-gate enable, taken straight from `link_rx_valid` and driven
-unbuffered to 21 gate copies that see an early clock. That is the first back-end problem to solve.
+The clock trees are built from SLVT buffers with a wide buffer at each clock pin, and every clock gate
+with more than 20 sinks is split into copies at the leaves. The balanced clk_link tree still has a
+mean of 342 ps on a 237 by 158 um core, so the late groups of the schedule take the insertion delay to
+397 ps. Four attempts have been made: gate copies (run 05, 511 to 412 ps mean), SLVT buffers (357 ps),
+a buffer at each clock pin with copies of 20 (342.5 ps), and two further tree settings in run 07
+(copies of 12: 345.1 ps; clusters of 30 sinks within 60 um: 341.9 ps). The depth of the tree over
+the core sets the latency, and the target stays open with its best figure.
 
 ## Open items
 
-- Clock tree with the skew schedule, timing repair, routing, fill and GDS on the run 03 placement,
-  then a whole `signoff run signoff/frq.toml` in both modes at SS, TT and FF.
-- Balanced clk_link latency must come down to leave room for the late offsets (401 ps mean with the
-  gate copies, run 06). The receive unit must register `link_rx_*` before its entry gate enables, and
-  design repair must run on the gate copies' enable nets (run 06: -941.7 ps).
-- The `link_tx_flit` port registers sit below the replay macros, far from their pins (-4.9 ps at
-  placement); the replay channels and the east setback are too narrow for rows.
+- Detailed routing, fill, GDS and the whole `signoff run signoff/frq.toml` on the run 07 database.
+- clk_link insertion, 396.8 ps against 350 (above): open after four attempts.
+- The loop registers land 19.4 ps from their +20 ps target, because some of them are already later
+  than the target on the balanced tree and the skew stage only adds delay.
+- Setup at global route fails on clock-gate enables in the response unit, which depend on
+  `host_rsp_ready` (450 ps input delay) and reach gate copies whose clock is about 50 ps ahead of
+  their registers'. The same shape exists in the host input stage (`host_req_valid`) and the mesh
+  stage-1 gates (`mesh_in_valid`). These are the first reasons for an RTL change after freeze.
+- An ECO stage on the routed database, for the last setup and hold misses, is not yet part of the flow.
 - Three mutants of the default draw survive (2 of 30, 1 of 20, within the bars): a window index bit
   that depth 64 never uses, a tracker read enable that only costs power, and the ring node's
-  read-data copy, which always equals its source. Window entry 33's key-gate mutant, which survived
-  in the CI run of 74272c7, is caught by the window fill test that holds all 64 writes outstanding.
-- RTL freeze and the hand-off views (`make views`) follow the first routed run.
+  read-data copy, which always equals its source.
+- The hand-off views (`make views`) have not been built.
 
 ## Building and testing
 
@@ -93,8 +94,10 @@ check with its failing case. Other targets:
 | `make model` | the Murphi protocol models (needs Debian's `rumur`) |
 | `make xcheck` | the four-state reset check in Icarus |
 | `make flow-place` | synthesis through placement into `build/flow/` |
-| `make flow` | the whole flow to GDS |
+| `make flow-final` | the whole flow to GDS (`make` also builds the hand-off views) |
 | `make checks` | the project's own checks of the clock, hold-buffer, SLVT and utilization targets |
+| `make picture` | the layout picture of the README from the final database |
+| `make bump-sources` | the supply feed points that the sign-off configuration lists |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | the flow from a clean checkout, the sign-off command and the project's own checks |
 
