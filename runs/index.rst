@@ -21,5 +21,6 @@ run   description                        stage       WNS (ps)    TNS (ps)    hol
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:
 placement after the completion register", "Run 04: back-end trial through global route", "Run 05:
-clock gate copies before the tree" and "Run 06: clock tree and schedule on the run 03 placement".
+clock gate copies before the tree", "Run 06: clock tree and schedule on the run 03 placement" and
+"Run 07: first full pass through GDS".
 Hold is the worst hold slack at FF in ps.
