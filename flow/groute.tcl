@@ -9,7 +9,13 @@ set ::clock_tree_built 1
 read_constraints
 
 # ROUTING LAYERS
+# Without a capacity adjustment the global router filled local spots to the full track count,
+# and detailed route of run 07 crawled through them (22,454 markers at 60% of its first pass,
+# after an hour). The lower layers, which carry the pin access, keep the most room.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
 
 # GLOBAL ROUTE
 pin_access

@@ -2,9 +2,9 @@
 Run 07: first full pass through GDS
 ===================================
 
-We ran ``make flow-final`` from synthesis with the receive unit's gate fix, then the whole sign-off
-command on the result. Figures below are from the flow's own reports at the stage named, SS setup
-and FF hold, unless a line says otherwise.
+We ran the flow from synthesis with the receive unit's gate fix towards GDS. It reached detailed
+route, which was stopped (below). Figures are from the flow's own reports at the stage named, SS
+setup and FF hold, unless a line says otherwise.
 
 Receive gate enable
 ===================
@@ -114,6 +114,21 @@ global-route database: 32 chains, 17,035 flops, longest chain 564.
 Detailed route
 ==============
 
-Detailed route started at 8 threads on the global-route database. After 60 minutes its first
-iteration had covered 60% of the die with 22,454 markers, well slower than the 50 minutes that a
-flat block of this size is reported to need for the whole stage.
+Detailed route started at 8 threads on the global-route database and was stopped after 92
+minutes, at 80% of its first pass, with the marker count still rising:
+
+.. code-block:: text
+
+   Completing 30% with 11331 violations.   elapsed time = 00:21:27
+   Completing 60% with 22454 violations.   elapsed time = 01:00:11
+   Completing 80% with 28950 violations.   elapsed time = 01:32:10
+
+A flat block of this size is reported to need about 50 minutes for the whole stage. The global
+route report shows why: the resources of every layer were used at full track count ("Resource
+Reduction 0.00%"), so the router placed its guides up to the last track in local spots, although the
+average use of M2 was 31%, and the detailed router then had no room for pin access and spacing there.
+The global-route stage now reduces the capacity of M2 by half, M3 by 40% and M4 to M7 by 20%, and the
+run goes on from the global-route stage (run 08).
+
+What was not run: fill, GDS, SPEF, the hand-off views and the whole sign-off command. None of the
+routed, timing, power, IR, DRC or LVS figures exists for this run.

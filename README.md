@@ -18,9 +18,11 @@ corridor), ring (black), SRAM macros (dark grey). `make picture` draws it from t
 
 **Status: not signed off.** RTL freeze is declared (see the plan's "RTL freeze"), and the outline is
 fixed at 249.48 x 166.32 um. Run 07 took the frozen RTL through the clock trees, the skew schedule,
-repair and global route with no overflow; detailed routing, fill, GDS and the whole sign-off run
-were still running on that database when these figures were written, so the routed, power, IR, DRC
-and LVS checks have no figure yet. What is open is listed under "Open items" below and in
+repair and global route with no overflow. Its detailed route was stopped at 80% of the first pass
+with 28,950 markers, because the global route had used every layer at full track count; the
+global-route stage now reduces the lower layers' capacity, and global and detailed route are being
+run again (run 08). No routed database, GDS or whole sign-off run exists yet, so the routed, power,
+IR, DRC and LVS checks have no figure. What is open is listed under "Open items" below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -64,7 +66,8 @@ the core sets the latency, and the target stays open with its best figure.
 
 ## Open items
 
-- Detailed routing, fill, GDS and the whole `signoff run signoff/frq.toml` on the run 07 database.
+- Detailed routing, fill, GDS and the whole `signoff run signoff/frq.toml`: run 07's detailed route
+  was stopped (above), and run 08 redoes global and detailed route with reduced layer capacity.
 - clk_link insertion, 396.8 ps against 350 (above): open after four attempts.
 - The loop registers land 19.4 ps from their +20 ps target, because some of them are already later
   than the target on the balanced tree and the skew stage only adds delay.
