@@ -111,6 +111,22 @@ moves the mean by the 40 ps that the late groups need, so the settings stay.
 The scan shift simulation (``scripts/scan_shift_sim.py``) passed on the netlist written from the
 global-route database: 32 chains, 17,035 flops, longest chain 564.
 
+Logic checks on the global-route netlist
+========================================
+
+The sign-off command's logic and gate-level checks need no routing, so they were run on the
+global-route database (``signoff run signoff/frq.toml -D stage=5_1_groute --only
+size,equiv,rtl,structure,crossings,gatesim``). All passed:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 59 s
+   PASS  equiv        6 of 6 items passed, 126 s
+   PASS  crossings    8 of 8 items passed, 142 s
+   PASS  rtl          7 of 7 items passed, 980 s
+   PASS  gatesim      22 of 22 items passed, 1104 s
+
 Detailed route
 ==============
 

@@ -2,9 +2,13 @@ include = "signoff/frq.limits.toml"
 design = "design.json"
 patience = 3                      # one flat level of about 72,000 cells after routing
 
+# The logic checks can be run on an earlier stage's database with -D stage=NAME.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 # MODES

@@ -52,6 +52,7 @@ for hold, from the flow's own reports with global-route parasitics, and clock fi
 | clk_mesh insertion and skew | at most 350 ps and 80 ps | 262.7 ps and 18.6 ps; port registers 14.1 ps from their mean (limit 20) | run 07 |
 | hold buffers at FF | under 8% of cell area | 4.70% | run 07 |
 | SLVT share | at most 28% of cells | 5.94% | run 07 |
+| logic checks of the sign-off command (size, structure, equivalence, RTL match, crossings, gate-level bench) | pass | all pass on the global-route netlist | run 07 |
 | setup and hold after routing, func and shift at SS, TT and FF | no negative slack | not run | |
 | static IR drop per rail | within 2% | not run | |
 | DRC, LVS | clean | not run | |
