@@ -17,11 +17,12 @@ run   description                        stage       WNS (ps)    TNS (ps)    hol
 05    gate copies before the tree        cts         \-          \-          \-       \-        \-     \-           \-
 06    tree and schedule on run 03        skew        -941.7      -321,898    -87.1    \-        \-     \-           \-
 07    first full pass, frozen RTL        groute [1]  -7.2        -95.8       -8.0     0         \-     71,194       12,144 um2
+08    global route, reduced capacity     groute      -49.3       -2,131.5    -25.1    0         \-     71,210       12,147 um2
 ====  =================================  ==========  ==========  ==========  =======  ========  =====  ===========  ================
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:
 placement after the completion register", "Run 04: back-end trial through global route", "Run 05:
-clock gate copies before the tree", "Run 06: clock tree and schedule on the run 03 placement" and
-"Run 07: first full pass through GDS".
+clock gate copies before the tree", "Run 06: clock tree and schedule on the run 03 placement", "Run 07:
+first full pass through GDS" and "Run 08: global route with reduced layer capacity".
 Hold is the worst hold slack at FF in ps. [1] Run 07's detailed route was stopped at 80% of its
 first pass with 28,950 markers, so its last figures are those of global route.

@@ -37,12 +37,12 @@ places at the centre of the sinks. Traced on this placement, the clock pin reach
    u_translate.u_gate_lookup.icg_clone10/GCLK      304.6 ps
    clkbuf_2_1__f_..._clone10/Y                     356.2 ps    (leaf)
 
-==============================================  =========  ==========  ============
+===============================================  =========  ===========  =============
 tree (same placement, SS, placement parasitics)  mean (ps)  spread (ps)  clk_mesh (ps)
-==============================================  =========  ==========  ============
-SLVT buffers, gate copies of 32                  356.6      62.5        253.3
-and a BUFx16f at each clock pin, copies of 20    342.5      61.9        248.6
-==============================================  =========  ==========  ============
+===============================================  =========  ===========  =============
+SLVT buffers, gate copies of 32                  356.6      62.5         253.3
+and a BUFx16f at each clock pin, copies of 20    342.5      61.9         248.6
+===============================================  =========  ===========  =============
 
 The pin buffer took 14 ps off, less than the 50 ps we expected from the trace: the root now sits
 behind one more buffer, and the wire delay stays. The tree of registers that the builder keeps apart

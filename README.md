@@ -20,9 +20,10 @@ corridor), ring (black), SRAM macros (dark grey). `make picture` draws it from t
 fixed at 249.48 x 166.32 um. Run 07 took the frozen RTL through the clock trees, the skew schedule,
 repair and global route with no overflow. Its detailed route was stopped at 80% of the first pass
 with 28,950 markers, because the global route had used every layer at full track count; the
-global-route stage now reduces the lower layers' capacity, and global and detailed route are being
-run again (run 08). No routed database, GDS or whole sign-off run exists yet, so the routed, power,
-IR, DRC and LVS checks have no figure. What is open is listed under "Open items" below and in
+global-route stage now reduces the layers' capacity (run 08), which moved wires up to M5 to M7 and
+cost setup (-49.3 ps after the stage's repair, against -7.2 ps in run 07); detailed route of run 08
+was still running when these figures were written. No routed database, GDS or whole sign-off run
+exists yet, so the routed, power, IR, DRC and LVS checks have no figure. What is open is listed under "Open items" below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -41,10 +42,10 @@ for hold, from the flow's own reports with global-route parasitics, and clock fi
 | write-window depth | 64 to 128 | 64 | run 01 |
 | utilization after the scan swap | 48% | 48.26% (core 236.52 x 157.68 um, die 249.48 x 166.32 um) | run 07 |
 | scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the global-route netlist | run 07 |
-| clk_link setup at SS | no negative slack | -7.2 ps, TNS -95.8 ps, 30 endpoints (global route) | run 07 |
-| clk_link hold at FF | no negative slack | -8.0 ps, TNS -184.0 ps, 126 endpoints (global route) | run 07 |
-| clk_mesh setup and hold | no negative slack | 0 ps and -0.3 ps (3 endpoints) | run 07 |
-| global route overflow | 0 | 0 | run 07 |
+| clk_link setup at SS | no negative slack | -7.2 ps, TNS -95.8 ps, 30 endpoints (global route, full layer capacity); -49.3 ps, TNS -2,131.5 ps, 95 endpoints with reduced capacity | runs 07 and 08 |
+| clk_link hold at FF | no negative slack | -8.0 ps, TNS -184.0 ps, 126 endpoints; -25.1 ps, TNS -607.2 ps, 232 endpoints with reduced capacity | runs 07 and 08 |
+| clk_mesh setup and hold | no negative slack | 0 ps and -0.3 ps (3 endpoints); 0 and 0 with reduced capacity | runs 07 and 08 |
+| global route overflow | 0 | 0 | runs 07 and 08 |
 | clk_link insertion, offsets included | at most 350 ps | **396.8 ps** (balanced tree 311.6 to 373.0 ps, mean 348.1 ps) | run 07 |
 | clk_link skew outside the scheduled groups | at most 80 ps | 61.3 ps | run 07 |
 | clk_link port registers | within 25 ps of their mean | 20.9 ps | run 07 |
@@ -69,6 +70,9 @@ the core sets the latency, and the target stays open with its best figure.
 
 - Detailed routing, fill, GDS and the whole `signoff run signoff/frq.toml`: run 07's detailed route
   was stopped (above), and run 08 redoes global and detailed route with reduced layer capacity.
+- Run 08's global route lost setup to longer wires: the `link_tx_flit` output registers behind the
+  512-bit select on `replay_valid` (-49.3 ps), and hold on one scan input whose register hangs on a
+  leaf of the register tree 47 ps behind its neighbours at FF (-25.1 ps).
 - clk_link insertion, 396.8 ps against 350 (above): open after four attempts.
 - The loop registers land 19.4 ps from their +20 ps target, because some of them are already later
   than the target on the balanced tree and the skew stage only adds delay.
