@@ -23,7 +23,9 @@ clk_ring     200 MHz     the register ring's clock
   synchronizers for the only crossing, between the ring node and its registers.
 - Inside the block, ``clk_link`` reaches its registers with at most 350 ps of insertion
   delay, and ``clk_mesh`` with at most 350 ps and 80 ps of skew, to match the
-  neighbours' mesh stages.
+  neighbours' mesh stages. The tree of run 07 does not meet the first limit yet: its
+  ``clk_link`` registers see 312 to 397 ps, scheduled groups included, at SS with
+  placement parasitics. ``clk_mesh`` sees 244 to 263 ps.
 - Each reset is active low, may be asynchronous to its clock, and must be held low for
   at least 4 cycles of its clock. The block synchronizes it in its own domain.
 - At power-up all three resets must be held low together for at least 4 ``clk_ring``
