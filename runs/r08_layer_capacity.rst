@@ -38,3 +38,18 @@ incremental route. The hold repair spent most of its 1,090 iterations on one sca
 
 The project's clock and cell checks give the same clock figures as run 07 (the tree did not
 change), hold buffers 4.68% and SLVT 5.97%.
+
+Detailed route of run 08 was still in its first pass at the end of the working session, so it has
+no final marker count. Its progress against run 07's, from the router's own lines:
+
+========================  ==========================  ==========================
+first pass                run 07 (full capacity)      run 08 (reduced capacity)
+========================  ==========================  ==========================
+30% of the die            21 min, 11,331 markers      16 min, 5,526 markers
+50% of the die            38 min, 11,331 markers      29 min, 5,526 markers
+60% of the die            60 min, 22,454 markers      46 min, 10,951 markers
+========================  ==========================  ==========================
+
+The reduced capacity halves the markers and shortens the pass by a quarter, but the stage is still
+far slower than the 50 minutes reported for a flat block of this size. What was not run: the end of
+detailed route, fill, GDS, SPEF, the hand-off views and the whole sign-off command.

@@ -21,9 +21,10 @@ fixed at 249.48 x 166.32 um. Run 07 took the frozen RTL through the clock trees,
 repair and global route with no overflow. Its detailed route was stopped at 80% of the first pass
 with 28,950 markers, because the global route had used every layer at full track count; the
 global-route stage now reduces the layers' capacity (run 08), which moved wires up to M5 to M7 and
-cost setup (-49.3 ps after the stage's repair, against -7.2 ps in run 07); detailed route of run 08
-was still running when these figures were written. No routed database, GDS or whole sign-off run
-exists yet, so the routed, power, IR, DRC and LVS checks have no figure. What is open is listed under "Open items" below and in
+cost setup (-49.3 ps after the stage's repair, against -7.2 ps in run 07). Run 08's detailed route
+halved the markers of run 07 at the same point, but was still in its first pass at 60% of the die
+when these figures were written. No routed database, GDS or whole sign-off run exists yet, so the
+routed, power, IR, DRC and LVS checks have no figure. What is open is listed under "Open items" below and in
 `signoff/pending`.
 
 ## Targets and results
