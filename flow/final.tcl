@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $build/5_2_droute.odb
+read_db $build/5_3_eco.odb
 set block [ord::get_db_block]
 
 # FILL
@@ -36,3 +36,15 @@ write_verilog -remove_cells $physical_cells $build/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+
+# TIMING ON THE FINAL PARASITICS
+# Setup at the slow corner and hold at the fast one, func mode, as the flow's last figures.
+read_corners {slow fast}
+set ::clock_tree_built 1
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
+report_slack_table $build/reports/final_slack.txt {slow fast}
+tee -file $build/reports/final_paths.txt {report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1}
+tee -file $build/reports/final_paths.txt -append {report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1}

@@ -16,7 +16,7 @@ FLOW_GDS  = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121
 
 .PHONY: flow-cts flow-route flow-final views
 flow-cts: $(FLOW_BUILD)/4_3_repair.odb
-flow-route: $(FLOW_BUILD)/5_2_droute.odb
+flow-route: $(FLOW_BUILD)/5_3_eco.odb
 flow-final: $(FLOW_BUILD)/6_final.gds
 views: $(VIEWS_BUILD)/frq_slow.lib $(VIEWS_BUILD)/frq_fast.lib
 
@@ -46,10 +46,17 @@ $(FLOW_BUILD)/5_1_groute.odb: $(FLOW_STAMPS)/groute.sha
 $(FLOW_BUILD)/5_2_droute.odb: $(FLOW_STAMPS)/droute.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_2_droute.log flow/droute.tcl
 
+# ECO ON THE ROUTED DATABASE
+# Setup and hold repair on extracted parasitics, then the router redraws the nets it touched.
+stage_inputs_eco = $(FLOW_BUILD)/5_2_droute.odb flow/eco.tcl $(BACKEND_COMMON)
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+
 # FILL, NETLIST, PARASITICS AND GDS
 # The generated layer technology names its LEFs relative to the DEF's folder, so it is written
 # there, and the cells stay instances in the stream.
-stage_inputs_final = $(FLOW_BUILD)/5_2_droute.odb flow/final.tcl flow/layout_image.py $(BACKEND_COMMON)
+stage_inputs_final = $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl flow/layout_image.py $(BACKEND_COMMON)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/6_final.log flow/final.tcl

@@ -10,7 +10,8 @@ SLVT_SHARE_LIMIT = 0.28
 UTILIZATION = 0.48
 UTILIZATION_TOLERANCE = 0.02
 
-# repair_timing -hold names every buffer that it inserts hold<N>, and no other step of the flow uses that name
+# repair_timing -hold names every buffer that it inserts hold<N>, the ECO stage names its delay cells
+# the same way, and no other step of the flow uses that name
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP")
