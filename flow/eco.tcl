@@ -123,8 +123,14 @@ global_connect
 # DETAILED ROUTE
 # Should the router find a pin without access (DRT-1231) on a net that the repair did not touch,
 # every signal wire is taken out and the design is routed again along its kept guides.
+# With nothing touched, the routed wires stand as they are.
 set drt_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(FLOW_DROUTE_ITERATIONS) -verbose 1]
-if { [catch { detailed_route {*}$drt_args } message] } {
+if { [dict size $touched] == 0 } {
+  file delete $build/reports/eco_drc.rpt
+  if { [file exists $build/reports/droute_drc.rpt] } {
+    file copy $build/reports/droute_drc.rpt $build/reports/eco_drc.rpt
+  }
+} elseif { [catch { detailed_route {*}$drt_args } message] } {
   utl::warn FLW 4 "incremental detailed route stopped: $message; routing every signal net again"
   foreach net [$block getNets] {
     if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {

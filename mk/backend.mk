@@ -37,6 +37,7 @@ $(FLOW_BUILD)/4_3_repair.odb: $(FLOW_STAMPS)/repair.sha
 # ROUTING
 stage_inputs_groute = $(FLOW_BUILD)/4_3_repair.odb flow/groute.tcl flow/congestion_image.py $(BACKEND_COMMON)
 stage_inputs_droute = $(FLOW_BUILD)/5_1_groute.odb flow/droute.tcl $(BACKEND_COMMON)
+stage_settings_droute = FLOW_DROUTE_ITERATIONS=$(FLOW_DROUTE_ITERATIONS)
 
 $(FLOW_BUILD)/5_1_groute.odb: $(FLOW_STAMPS)/groute.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_1_groute.log flow/groute.tcl
@@ -49,6 +50,7 @@ $(FLOW_BUILD)/5_2_droute.odb: $(FLOW_STAMPS)/droute.sha
 # ECO ON THE ROUTED DATABASE
 # Setup and hold repair on extracted parasitics, then the router redraws the nets it touched.
 stage_inputs_eco = $(FLOW_BUILD)/5_2_droute.odb flow/eco.tcl $(BACKEND_COMMON)
+stage_settings_eco = FLOW_DROUTE_ITERATIONS=$(FLOW_DROUTE_ITERATIONS)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl

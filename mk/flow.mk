@@ -30,11 +30,11 @@ flow-place: $(FLOW_BUILD)/3_place.odb
 
 # CONTENT STAMPS
 # A stage depends on the hash of its inputs, which is rewritten only when it changes, so a touched but
-# unchanged input redoes nothing.
+# unchanged input redoes nothing. A stage's make settings (stage_settings_NAME) join its stamp too.
 .SECONDEXPANSION:
 $(FLOW_STAMPS)/%.sha: $$(stage_inputs_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(stage_inputs_$*) > $@.new
+	@{ sha256sum $(stage_inputs_$*); $(if $(stage_settings_$*),echo "$(stage_settings_$*)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 
