@@ -1,6 +1,14 @@
 source flow/corners.tcl
 read_db $build/5_2_droute.odb
 set block [ord::get_db_block]
+
+# FLOW_ECO=0 passes the routed database through unchanged, for a run that must reach sign-off
+# before the ECO's repair and route would end.
+if { !$::env(FLOW_ECO) } {
+  utl::report "ECO skipped (FLOW_ECO=0)"
+  write_db $build/5_3_eco.odb
+  exit
+}
 read_corners {slow fast}
 set_estimate_rc
 set_dont_use $::env(FLOW_DONT_USE)
