@@ -4,9 +4,10 @@ set block [ord::get_db_block]
 
 # FILL
 # Decap cells carry M1 shapes that can short wires routed beside them, so after routing the
-# gaps in the rows take plain filler alone.
+# gaps in the rows take plain filler alone. Each threshold flavour needs its own filler, since
+# the placer matches the implant of a gap's neighbours.
 set fill_cells {}
-foreach vt {L R} {
+foreach vt {L R SL} {
   foreach cell {FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
