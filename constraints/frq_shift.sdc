@@ -90,12 +90,15 @@ set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
 # No chain crosses a domain, and the tester may skew the three clocks freely. The functional handshake paths between
 # clk_ring and clk_link keep their functional bound of one clk_link period.
 
-# Request, address, write flag and write data from the ring node to the registers
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_link]
+# Request, address, write flag and write data from the ring node to the registers. Both bounds
+# start at registers: scan_en has an input delay on every clock, and from a clock's edge it is held
+# to each capturing clock's own period, not to this crossing bound (run 09 timed scan_en on clk_ring
+# into the clk_link gates against 1 ns, -3.2 ns).
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk_ring] -to [get_clocks clk_link]
 # Held ring-side values cannot change near a link edge that samples them
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_link]
 
 # Acknowledge, read data and error flag from the registers to the ring node
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_ring]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk_link] -to [get_clocks clk_ring]
 # Held link-side values cannot change near a ring edge that samples them
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_ring]
