@@ -6,23 +6,26 @@ Each row is one run of the flow. Figures are at SS with the func constraints; se
 worst negative slack (WNS) and total negative slack (TNS) on clk_link, with ideal clocks until the
 clock tree exists. A dash means the run did not reach the stage that gives the figure.
 
-====  =================================  ==========  ==========  ==========  =======  ========  =====  ===========  ================
-run   description                        stage       WNS (ps)    TNS (ps)    hold     overflow  DRC    cells        std-cell area
-====  =================================  ==========  ==========  ==========  =======  ========  =====  ===========  ================
-01    first synthesis, depth 96          synthesis   \-          \-          \-       \-        \-     61,156       9,081 um2
-01b   synthesis, depth 64                synthesis   \-          \-          \-       \-        \-     49,925       8,146 um2
-02    first placement, depth 64          placement   -198.6      -35,825     \-       0         \-     61,722       9,553 um2 (swap)
-03    placement after RTL path cuts      placement   -7.5        -13.5       \-       0         \-     62,292       9,679 um2 (swap)
-04    back-end trial on run 02           groute      -554        -149,431    -63.0    0         \-     \-           11,153 um2
-05    gate copies before the tree        cts         \-          \-          \-       \-        \-     \-           \-
-06    tree and schedule on run 03        skew        -941.7      -321,898    -87.1    \-        \-     \-           \-
-07    first full pass, frozen RTL        groute [1]  -7.2        -95.8       -8.0     0         \-     71,194       12,144 um2
-08    global route, reduced capacity     groute      -49.3       -2,131.5    -25.1    0         \-     71,210       12,147 um2
-====  =================================  ==========  ==========  ==========  =======  ========  =====  ===========  ================
+====  =================================  ==========  ==========  ==========  =======  ========  ======  ===========  ================
+run   description                        stage       WNS (ps)    TNS (ps)    hold     overflow  DRC     cells        std-cell area
+====  =================================  ==========  ==========  ==========  =======  ========  ======  ===========  ================
+01    first synthesis, depth 96          synthesis   \-          \-          \-       \-        \-      61,156       9,081 um2
+01b   synthesis, depth 64                synthesis   \-          \-          \-       \-        \-      49,925       8,146 um2
+02    first placement, depth 64          placement   -198.6      -35,825     \-       0         \-      61,722       9,553 um2 (swap)
+03    placement after RTL path cuts      placement   -7.5        -13.5       \-       0         \-      62,292       9,679 um2 (swap)
+04    back-end trial on run 02           groute      -554        -149,431    -63.0    0         \-      \-           11,153 um2
+05    gate copies before the tree        cts         \-          \-          \-       \-        \-      \-           \-
+06    tree and schedule on run 03        skew        -941.7      -321,898    -87.1    \-        \-      \-           \-
+07    first full pass, frozen RTL        groute [1]  -7.2        -95.8       -8.0     0         \-      71,194       12,144 um2
+08    global route, reduced capacity     groute      -49.3       -2,131.5    -25.1    0         \-      71,210       12,147 um2
+09    first routed pass, whole sign-off  final [2]   -43.8       -1,017.5    -19.7    0         22,944  71,210       12,148 um2
+====  =================================  ==========  ==========  ==========  =======  ========  ======  ===========  ================
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:
 placement after the completion register", "Run 04: back-end trial through global route", "Run 05:
 clock gate copies before the tree", "Run 06: clock tree and schedule on the run 03 placement", "Run 07:
 first full pass through GDS" and "Run 08: global route with reduced layer capacity".
 Hold is the worst hold slack at FF in ps. [1] Run 07's detailed route was stopped at 80% of its
-first pass with 28,950 markers, so its last figures are those of global route.
+first pass with 28,950 markers, so its last figures are those of global route. [2] Run 09 stopped
+detailed route after its first pass and skipped the ECO stage; its figures are the flow's own on the
+final SPEF, and DRC is the router's marker count.

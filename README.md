@@ -11,77 +11,103 @@ one flat level `frq`, with 9 SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture is the globally routed design of run 07 (commit 6ee74a1), one colour for each unit:
-host input (orange), translation (red), window (pink), issue (yellow), tracker (violet), response
-(green), transmit and replay (light blue), receive (dark blue), mesh stages (grey, at the ends of the
-corridor), ring (black), SRAM macros (dark grey). `make picture` draws it from the final database.
+The picture is the routed design of run 09 (first pass of detailed route, before fill), one colour
+for each unit: host input (orange), translation (red), window (pink), issue (yellow), tracker
+(violet), response (green), transmit and replay (light blue), receive (dark blue), mesh stages (grey,
+at the ends of the corridor), ring (black), SRAM macros (dark grey); light grey cells are clock,
+repair and hold buffers, which belong to no unit. `make picture` draws it from the final database.
 
 **Status: not signed off.** RTL freeze is declared (see the plan's "RTL freeze"), and the outline is
-fixed at 249.48 x 166.32 um. Run 07 took the frozen RTL through the clock trees, the skew schedule,
-repair and global route with no overflow. Its detailed route was stopped at 80% of the first pass
-with 28,950 markers, because the global route had used every layer at full track count; the
-global-route stage now reduces the layers' capacity (run 08), which moved wires up to M5 to M7 and
-cost setup (-49.3 ps after the stage's repair, against -7.2 ps in run 07). Run 08's detailed route
-halved the markers of run 07 at the same point, but was still in its first pass at 60% of the die
-when these figures were written. No routed database, GDS or whole sign-off run exists yet, so the
-routed, power, IR, DRC and LVS checks have no figure. What is open is listed under "Open items" below and in
-`signoff/pending`.
+fixed at 249.48 x 166.32 um. Run 09 took the frozen RTL through detailed route, fill, GDS and SPEF,
+and ran the whole sign-off command on it for the first time. That run was stopped after 70 minutes
+with its timing audits (sdc, constrained, exceptions, clocks) unfinished, so it has no verdict. The detailed route is
+only its first pass (22,944 router markers): with the default iteration limit the router needed 69
+minutes a pass on 12 threads, so the run was made with `FLOW_DROUTE_ITERATIONS=0 FLOW_ECO=0` to reach
+sign-off within the session, and its figures are those of a dirty layout. Function, logic, placement,
+grid, macros, power and corners checks pass; routing, DRC, LVS (shorts), IR drop, electrical (slew) and
+slack fail. What is open is listed under "Open items" below and in `signoff/pending`; the run is
+recorded in "Run 09: first routed database and whole sign-off run" (`runs/`). The layout figures
+come from commit 9ca8b85; shift-mode setup comes from the slack check rerun with the shift
+constraints of commit bdfa7ab, as the run record states.
 
 ## Targets and results
 
-Figures name their run (see `runs/`). Unless a row says otherwise, timing is at SS for setup and FF
-for hold, from the flow's own reports with global-route parasitics, and clock figures are from
-`make checks` on the global-route database of run 07 (placement parasitics).
+Figures name their run (see `runs/`). Timing is at SS for setup and FF for hold. Run 09 figures are
+from the whole `signoff run` on the routed design (its first detailed-route pass) and from
+`make checks` on the final database with its extracted SPEF, unless a row says otherwise.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | requests accepted per 1000 cycles, workload and reads alone | at least 1000 | 1000 and 1000 | bench, commit ea9a51d |
 | request to header flit without contention | at most 7 cycles | 7 | bench latency run, commit ea9a51d |
-| bench runs, coverage | all pass, 90% lines and branches | 11 of 11; 99.7% lines, 99.3% branches | sign-off function checks, commit ea9a51d |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | same run |
-| instances | about 48,000 | 51,098 at synthesis, 71,194 after repair | run 07 |
+| bench runs, coverage | all pass, 90% lines and branches | all pass; 99.7% lines, 99.3% branches | sign-off function checks, commit ea9a51d; bench and coverage pass again in run 09 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | commit ea9a51d; mutants pass again in run 09 |
+| instances | about 48,000 | 51,098 at synthesis, 71,210 after repair (448,420 filler cells besides) | runs 07 and 09 |
 | write-window depth | 64 to 128 | 64 | run 01 |
 | utilization after the scan swap | 48% | 48.26% (core 236.52 x 157.68 um, die 249.48 x 166.32 um) | run 07 |
-| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the global-route netlist | run 07 |
-| clk_link setup at SS | no negative slack | -7.2 ps, TNS -95.8 ps, 30 endpoints (global route, full layer capacity); -49.3 ps, TNS -2,131.5 ps, 95 endpoints with reduced capacity | runs 07 and 08 |
-| clk_link hold at FF | no negative slack | -8.0 ps, TNS -184.0 ps, 126 endpoints; -25.1 ps, TNS -607.2 ps, 232 endpoints with reduced capacity | runs 07 and 08 |
-| clk_mesh setup and hold | no negative slack | 0 ps and -0.3 ps (3 endpoints); 0 and 0 with reduced capacity | runs 07 and 08 |
-| global route overflow | 0 | 0 | runs 07 and 08 |
-| clk_link insertion, offsets included | at most 350 ps | **396.8 ps** (balanced tree 311.6 to 373.0 ps, mean 348.1 ps) | run 07 |
-| clk_link skew outside the scheduled groups | at most 80 ps | 61.3 ps | run 07 |
-| clk_link port registers | within 25 ps of their mean | 20.9 ps | run 07 |
-| scheduled offsets | within 120 ps, each within 15 ps of schedule | five groups within 15 ps; **loop registers 19.4 ps away** | run 07 |
-| clk_mesh insertion and skew | at most 350 ps and 80 ps | 262.7 ps and 18.6 ps; port registers 14.1 ps from their mean (limit 20) | run 07 |
-| hold buffers at FF | under 8% of cell area | 4.70% | run 07 |
-| SLVT share | at most 28% of cells | 5.94% | run 07 |
-| logic checks of the sign-off command (size, structure, equivalence, RTL match, crossings, gate-level bench) | pass | all pass on the global-route netlist | run 07 |
-| setup and hold after routing, func and shift at SS, TT and FF | no negative slack | not run | |
-| static IR drop per rail | within 2% | not run | |
-| DRC, LVS | clean | not run | |
+| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the final netlist | run 09 |
+| logic checks (size, structure, equivalence, RTL match, crossings, gate-level bench) | pass | all pass on the final netlist | run 09 |
+| clk_link setup, func | no negative slack | **-34.9 ps** at SS (71 endpoints, SRAM read into the replay flit registers), output setup **-41.5 ps** (3 `link_tx_flit` outputs) | run 09 |
+| clk_link hold, func | no negative slack | **-19.7 ps** at FF (455 endpoints), **-10.5 ps** at TT (16) | run 09 |
+| shift mode | no negative slack | hold **-19.7 ps** at FF (456 endpoints), **-4.9 ps** at SS (1); setup met at SS, TT and FF with the corrected shift constraints (slack check rerun) | run 09 |
+| clk_mesh setup and hold | no negative slack | 0 and -0.9 ps (4 endpoints), flow's own report on the final SPEF | run 09 |
+| slew | Liberty's and the SDC's 320 ps | **1,001 pins over at SS**, worst 1.30 ns (tie-low net of 123 loads, `scan_en` leaves of 161 loads) | run 09 |
+| clk_link insertion, offsets included | at most 350 ps | **404.6 ps** (balanced tree 308.1 to 380.3 ps, mean 343.2 ps) | run 09 |
+| clk_link skew outside the scheduled groups | at most 80 ps | 72.1 ps | run 09 |
+| clk_link port registers | within 25 ps of their mean | **32.2 ps** | run 09 |
+| scheduled offsets | within 120 ps, each within 15 ps of schedule | all within 120 ps; **all six groups 18.4 to 77.9 ps from their targets** | run 09 |
+| clk_mesh insertion and skew | at most 350 ps and 80 ps | 268.9 ps and 25.4 ps; port registers 16.9 ps from their mean (limit 20) | run 09 |
+| hold buffers at FF | under 8% of cell area | 4.68% | run 09 |
+| SLVT share | at most 28% of cells | 5.97% | run 09 |
+| global route overflow | 0 | 0 | run 08 |
+| detailed route, router's checker | no marker | **22,944 markers** after the first pass; sign-off's checker fails 36 of 39 rule and layer items | run 09 |
+| DRC | clean | **13 rules** broken on the 85 of 425 windows checked | run 09 |
+| LVS | clean | **1,669 shorts**; opens, ports and wells pass | run 09 |
+| static IR drop per rail | within 2% | **VDD 4.92% (34.4 mV), VSS 13.41% (93.8 mV)** | run 09 |
+| power | figure only | 90.5 mW at TT on the func workload (sum of the power check's instance table; the run's report was not written) | run 09 |
 
 The clock trees are built from SLVT buffers with a wide buffer at each clock pin, and every clock gate
 with more than 20 sinks is split into copies at the leaves. The balanced clk_link tree still has a
 mean of 342 ps on a 237 by 158 um core, so the late groups of the schedule take the insertion delay to
-397 ps. Four attempts have been made: gate copies (run 05, 511 to 412 ps mean), SLVT buffers (357 ps),
+397 ps on placement parasitics (run 07) and 404.6 ps on the routed SPEF (run 09). Four attempts have been made: gate copies (run 05, 511 to 412 ps mean), SLVT buffers (357 ps),
 a buffer at each clock pin with copies of 20 (342.5 ps), and two further tree settings in run 07
 (copies of 12: 345.1 ps; clusters of 30 sinks within 60 um: 341.9 ps). The depth of the tree over
 the core sets the latency, and the target stays open with its best figure.
 
 ## Open items
 
-- Detailed routing, fill, GDS and the whole `signoff run signoff/frq.toml`: run 07's detailed route
-  was stopped (above), and run 08 redoes global and detailed route with reduced layer capacity.
-- Run 08's global route lost setup to longer wires: the `link_tx_flit` output registers behind the
-  512-bit select on `replay_valid` (-49.3 ps), and hold on one scan input whose register hangs on a
-  leaf of the register tree 47 ps behind its neighbours at FF (-25.1 ps).
-- clk_link insertion, 396.8 ps against 350 (above): open after four attempts.
-- The loop registers land 19.4 ps from their +20 ps target, because some of them are already later
-  than the target on the balanced tree and the skew stage only adds delay.
+- Detailed route does not converge in a working session: its first pass takes 53 to 69 minutes on
+  12 to 14 threads (about 12 CPU hours) and leaves 22,944 markers spread over the whole die, and one
+  repair iteration takes as long again. Run 09 stopped after the first pass, so routing, DRC and LVS
+  fail on its markers and shorts. The cause is not found yet; the candidates for the next run are the
+  power grid's M2 to M5 via stacks at every strap crossing, which block M3 and M4 tracks on every
+  row, and the placement density (0.62 with a site of padding each side).
+- The ECO stage (`flow/eco.tcl`: repair on extracted parasitics, delay cells on the last hold
+  endpoints, incremental route) exists but has not run on a routed database; run 09 passed through it
+  with `FLOW_ECO=0`.
+- IR drop fails on both rails (VDD 4.92%, VSS 13.41%, limit 2%). The VSS drop is worst in the rows just
+  south of the replay macros (51 to 94 mV there, 8 to 27 mV elsewhere), next to a VSS feed point, which
+  suggests that the grid does not carry current down from the M9 straps there; not yet traced.
+- Slew fails at 1,001 pins: one TIELO cell drives 123 output buffers of constant `host_rsp_hdr`
+  bits (1.3 ns), and the `scan_en` buffer tree ends in leaves of up to 161 loads on a BUFx4 (1.05 ns
+  at clock-gate SE pins). The tie cells need splitting at the floorplan and the `scan_en` leaves a
+  lower fanout.
+- Setup: the replay check SRAM's read data into the replay flit registers (-34.9 ps) and three
+  `link_tx_flit` outputs (-41.5 ps), whose registers also feed the replay encoders and drive 24.5 fF
+  with a 317 ps slew. A register for the port alone would take the port path off the encoder load;
+  that is an RTL change after freeze, with this report as its reason.
+- Hold: 455 endpoints at FF, mostly scan inputs (-19.7 ps), which the ECO stage is meant to repair.
+- The shift constraints bounded `scan_en`, which has an input delay on every clock, by the ring to
+  link crossing's 1 ns when launched on `clk_ring` (-3.2 ns at 16,741 clock-gate and register
+  endpoints in run 09's whole run). The bound now starts at the ring registers, and the slack check,
+  rerun with that change on the same database, passes shift setup at every corner.
+- Clock tree on routed parasitics: clk_link insertion 404.6 ps against 350 (open after four attempts,
+  see below), port registers 32.2 ps from their mean (limit 25), and every scheduled group lands 18 to
+  78 ps from its target (limit 15). The tree and schedule were set on placement estimates.
 - Setup at global route fails on clock-gate enables in the response unit, which depend on
   `host_rsp_ready` (450 ps input delay) and reach gate copies whose clock is about 50 ps ahead of
   their registers'. The same shape exists in the host input stage (`host_req_valid`) and the mesh
-  stage-1 gates (`mesh_in_valid`). These are the first reasons for an RTL change after freeze.
-- An ECO stage on the routed database, for the last setup and hold misses, is not yet part of the flow.
+  stage-1 gates (`mesh_in_valid`). These are reasons for an RTL change after freeze.
 - Three mutants of the default draw survive (2 of 30, 1 of 20, within the bars): a window index bit
   that depth 64 never uses, a tracker read enable that only costs power, and the ring node's
   read-data copy, which always equals its source.
