@@ -117,11 +117,11 @@ Sign-off command
 
 ``signoff run signoff/frq.toml --record -j 12`` started at 21:22 on the final database. The lines
 below are its own, in the order that it printed them (reasons shortened). At the end of the working
-session, 70 minutes in, the timing audits of func and shift at SS (the ``sdc``, ``constrained``,
-``exceptions`` and ``clocks`` checks) were still running: they walk the paths of each of the 3,675
-ports before and after the exceptions, and had covered about a third of them. The run was stopped
-there, so it has no verdict, ``goals`` and ``record`` have no figure, and ``runs/signoff.csv`` was not
-written.
+session, about 80 minutes in, the timing audits of func and shift at SS (behind the ``sdc``,
+``constrained``, ``exceptions`` and ``clocks`` checks) were still running: they walk the paths of
+each of the 3,675 ports before and after the exceptions, and after 65 minutes func had nearly ended
+its second walk and shift had covered a third of it. The run was stopped there, so it has no verdict,
+``goals`` and ``record`` have no figure, and ``runs/signoff.csv`` was not written.
 
 .. code-block:: text
 

@@ -19,7 +19,7 @@ repair and hold buffers, which belong to no unit. `make picture` draws it from t
 
 **Status: not signed off.** RTL freeze is declared (see the plan's "RTL freeze"), and the outline is
 fixed at 249.48 x 166.32 um. Run 09 took the frozen RTL through detailed route, fill, GDS and SPEF,
-and ran the whole sign-off command on it for the first time. That run was stopped after 70 minutes
+and ran the whole sign-off command on it for the first time. That run was stopped after about 80 minutes
 with its timing audits (sdc, constrained, exceptions, clocks) unfinished, so it has no verdict. The detailed route is
 only its first pass (22,944 router markers): with the default iteration limit the router needed 69
 minutes a pass on 12 threads, so the run was made with `FLOW_DROUTE_ITERATIONS=0 FLOW_ECO=0` to reach
@@ -111,6 +111,10 @@ the core sets the latency, and the target stays open with its best figure.
 - Three mutants of the default draw survive (2 of 30, 1 of 20, within the bars): a window index bit
   that depth 64 never uses, a tracker read enable that only costs power, and the ring node's
   read-data copy, which always equals its source.
+- The whole sign-off run has no verdict yet: in run 09 its timing audits (sdc, constrained,
+  exceptions, clocks) were still walking the ports after 65 minutes when the session ended, so the
+  next whole run needs a session of its own after the route.
+- `make signoff` from a clean checkout has not been run.
 - The hand-off views (`make views`) have not been built.
 
 ## Building and testing
