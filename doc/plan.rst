@@ -264,8 +264,11 @@ Scan
 Scan is full, with 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``. No chain mixes
 clock domains, so no lockup latch is needed. The flow swaps every flop for its scan
 equivalent after synthesis and stitches the chains by location after global placement.
-Placement then uses SDFHx2 in place of SDFHx1 for every flop but the mesh stages, because
-SDFHx1 has its D and SI pins on M2 and leaves little of M2 free across the flop.
+The scan flops are SDFHx1. SDFHx2, which keeps D and SI on M1 where SDFHx1 has them on
+M2, took 7 to 11% off the router's first-pass markers in a trial on one global route, but
+as the placed cell (run 12) it is one site wider, left the placer past its feasible density
+and cost global route 6% more wire, and the stage's repair stalled at -71.7 ps; so the flow
+keeps SDFHx1 (see "Run 11: stronger grid, closed corridor, SDFHx2 scan flops").
 
 ========== ====== ====== ===============
 domain     chains flops  flops per chain

@@ -132,7 +132,7 @@ global_connect
 # Should the router find a pin without access (DRT-1231) on a net that the repair did not touch,
 # every signal wire is taken out and the design is routed again along its kept guides.
 # With nothing touched, the routed wires stand as they are.
-set drt_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(FLOW_DROUTE_ITERATIONS) -verbose 1]
+set drt_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(FLOW_ECO_ITERATIONS) -verbose 1]
 if { [dict size $touched] == 0 } {
   file delete $build/reports/eco_drc.rpt
   if { [file exists $build/reports/droute_drc.rpt] } {

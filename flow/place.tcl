@@ -63,22 +63,6 @@ foreach macro $macros {
   }
 }
 
-# SCAN FLOP PIN ACCESS
-# SDFHx1 has its D, SI and SE pins on M2 with M2 obstructions beside them, which leaves two of a
-# row's six M2 tracks free across most of the flop. SDFHx2 keeps D and SI on M1. On run 10's
-# global route the swap took 7 to 11% off the router's first-pass markers. The outline was sized
-# with SDFHx1 and stays as frozen. The mesh stage flops keep SDFHx1, since their fixed columns
-# were laid out around the tap cells at its width.
-set swapped 0
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] != "FIRM"
-       && [regexp {^SDFHx1_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> suffix] } {
-    $inst swapMaster [[ord::get_db] findMaster SDFHx2_$suffix]
-    incr swapped
-  }
-}
-utl::report "$swapped SDFHx1 flops swapped for SDFHx2"
-
 # GLOBAL PLACEMENT
 # A first placement without timing gives the locations for the chains and for the scan_en tree.
 global_placement -routability_driven -density 0.62 -pad_left 1 -pad_right 1

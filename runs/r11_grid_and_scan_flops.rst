@@ -99,3 +99,14 @@ The wider flops leave the placer at a minimum feasible density of 0.63 against i
 which we read as the cause of the longer wires. Its repair was still running when the session
 closed. Whether the 7 to 11% gain in the router's first pass outweighs 6% more wire is open; the
 next run should weigh the swap against a placement that stays feasible.
+
+Scan flop width: decision
+=========================
+
+Run 12's global-route repair was stopped after 33 minutes with clk_link setup held at -71.7 ps
+(an SRAM write-data input of a replay slot, ``u_transmit.u_replay.u_slot1.macro/wd_in[100]``), its
+total negative slack still falling by about 10 ps a step. Run 11's repair of the same stage had
+ended at -53.7 ps in under half that time, with 6% less wire and half the global-route iterations.
+The router's 7 to 11% gain for SDFHx2 was measured on run 10's global route with the flops swapped
+in place, not on a placement made with them. The flow therefore keeps SDFHx1 (``flow/place.tcl`` as
+of run 11), and run 11's global route is the database taken into detailed route (run 13).
