@@ -22,16 +22,20 @@ run   description                        stage       WNS (ps)    TNS (ps)    hol
 10    open corridor, density 0.50        groute [3]  -138.6      -5,721.4    -49.7    0         \-      70,760       12,034 um2
 11    closed corridor, stronger grid     groute      -53.7       -478.4      -20.8    0         \-      \-           12,161 um2
 12    run 11 with SDFHx2 scan flops      repair      -2.5        -3.8        -2.4     0         \-      \-           12,408 um2
+13    run 11, two router passes          final [4]   -68.1       -414.6      -24.4    0         2,736   71,499       12,162 um2
 ====  =================================  ==========  ==========  ==========  =======  ========  ======  ===========  ================
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:
 placement after the completion register", "Run 04: back-end trial through global route", "Run 05:
 clock gate copies before the tree", "Run 06: clock tree and schedule on the run 03 placement", "Run 07:
 first full pass through GDS", "Run 08: global route with reduced layer capacity", "Run 09: first
-routed database and whole sign-off run", "Run 10: open corridor, tie cells and scan_en leaves" and
-"Run 11: stronger grid, closed corridor, SDFHx2 scan flops" (runs 11 and 12).
+routed database and whole sign-off run", "Run 10: open corridor, tie cells and scan_en leaves",
+"Run 11: stronger grid, closed corridor, SDFHx2 scan flops" (runs 11 and 12) and "Run 13: run 11
+through two router passes, GDS and whole sign-off".
 Hold is the worst hold slack at FF in ps. [1] Run 07's detailed route was stopped at 80% of its
 first pass with 28,950 markers, so its last figures are those of global route. [2] Run 09 stopped
 detailed route after its first pass and skipped the ECO stage; its figures are the flow's own on the
 final SPEF, and DRC is the router's marker count. [3] Run 10's detailed route was stopped at 80% of
 its first pass with 14,515 markers.
+[4] Run 13 stopped detailed route after its second pass and passed the ECO stage through unchanged;
+its figures are the flow's own on the final SPEF, and DRC is the router's marker count.

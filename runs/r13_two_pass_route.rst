@@ -1,0 +1,118 @@
+==================================================================
+Run 13: run 11 through two router passes, GDS and whole sign-off
+==================================================================
+
+Run 13 takes run 11's global-route database (the flow of commit 55baf21: SDFHx1 scan flops, closed
+corridor, stronger grid, a tie cell for each load, repaired ``scan_en`` leaves, straps to the macros'
+edges) through two passes of detailed route, fill, GDS and SPEF, and runs the whole sign-off command
+on it. It was made in ``build/flow`` (run 11's files copied in with their stamps rewritten) with
+
+.. code-block:: text
+
+   make FLOW_THREADS=14 FLOW_DROUTE_ITERATIONS=1 build/flow/5_2_droute.odb
+   make FLOW_THREADS=14 FLOW_DROUTE_ITERATIONS=1 FLOW_ECO_ITERATIONS=0 build/flow/6_final.gds   (stopped in the ECO's route)
+   make FLOW_THREADS=14 FLOW_DROUTE_ITERATIONS=1 FLOW_ECO=0 build/flow/6_final.gds
+   make checks CHECK_THREADS=2 -o build/flow/6_final.odb -o build/flow/2_1_floorplan.odb
+   python3 scripts/scan_shift_sim.py build/flow/6_final.v build/flow/reports/scan_chains.txt --out build/scan_shift
+   signoff run signoff/frq.toml --record -j 10
+
+``FLOW_DROUTE_ITERATIONS=1`` gives the router two passes (0 and 1), against 64 by default, and
+``FLOW_ECO=0`` passes the routed database through the ECO stage unchanged, for the reasons below.
+The route is not clean, so the figures are those of a dirty layout.
+
+Detailed route
+==============
+
+The router's own lines (14 threads):
+
+.. code-block:: text
+
+   pass 0:  56 min 28 s, 12:21 CPU hours, peak 32.3 GB   Number of violations = 24602
+   pass 1:  95 min 35 s, 20:56 CPU hours, peak 35.0 GB   Number of violations = 2736
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     96      0     55      0     14      0      3      0
+   EOL                  0     97      0     22      0     59      0     10      0      4      0      0
+   Metal Spacing      111     67      0    205      0    116      0     31      0      3      0      0
+   Recheck             21    419      0    294      0     38      0      0      0      0      0      0
+   Short                0     54      1     63      0     72      3     13      0      8      0      3
+   eolKeepOut           0    462      0     78      0    242      0     51      0     21      0      0
+   Total wire length = 1003923 um.
+   Total number of vias = 819750.
+
+The first pass matches run 09's (22,944 markers, 53 minutes). The second pass, which rips up and
+redraws every window that holds a marker, took 70% longer than the first and removed 89% of the
+markers. The route was stopped there so that the sign-off run could end in the working session.
+
+ECO stage
+=========
+
+The ECO stage was first run with ``FLOW_ECO_ITERATIONS=0`` (its repair, then one incremental router
+pass). Its repair on the extracted parasitics, from its own lines:
+
+.. code-block:: text
+
+   before:  clk_link  setup slow WNS -68.1 ps  TNS -414.6 ps   failing 25
+            clk_link  hold  fast WNS -24.4 ps  TNS -2047.4 ps  failing 751
+   [INFO RSZ-0034] Found 149 slew violations.
+   [INFO RSZ-0038] Inserted 120 buffers in 148 nets.
+   [INFO RSZ-0094] Found 14 endpoints with setup violations.
+       final |  0 | 11 |  0 |  0 |  0 | +0.0% |  1.184 | ... |  0 | link_tx_flit[157]
+   [INFO RSZ-0046] Found 1607 endpoints with hold violations.
+       final |  0 | 1260 |  0 | +0.4% |  2.002 |  0.000 | u_transmit.u_packer.g_data[0].stored[357]$_DFF_P_/SI
+   1380 cells added, 2757 nets rerouted after the repair
+
+The resizer cleared setup (+1.2 ps, 11 resized cells) and hold (+2.0 ps, 1,260 buffers) on the
+routed parasitics. The incremental router pass that follows draws only the 2,757 nets whose wires
+were taken out, but it still visits every window with the other nets as fixed shapes: it reached
+20% of the die in 14 min 48 s with 35 GB (the first full pass: 20% in about 4 minutes, 21 GB), so
+it would have run for over an hour. It was stopped, and the stage was run again with ``FLOW_ECO=0``.
+The ECO's repair is therefore not in the final database.
+
+Final timing (flow's own report)
+================================
+
+The final stage placed 447,996 filler cells. On its extracted SPEF (func mode, SS setup, FF hold):
+
+.. code-block:: text
+
+   clk_link  setup slow WNS    -68.1 ps  TNS     -414.6 ps  failing     25
+   clk_link  hold  fast WNS    -24.4 ps  TNS    -2047.4 ps  failing    751
+   clk_mesh  setup slow WNS      0.0 ps  TNS        0.0 ps  failing      0
+   clk_mesh  hold  fast WNS     -0.5 ps  TNS       -0.5 ps  failing      2
+   clk_ring  setup slow WNS      0.0 ps  TNS        0.0 ps  failing      0
+   clk_ring  hold  fast WNS      0.0 ps  TNS        0.0 ps  failing      0
+
+The worst setup paths are again the replay check SRAM's read data into the replay flit registers
+(-68.1 ps) and ``link_tx_flit`` outputs (-62.5 ps).
+
+Project checks
+==============
+
+``make checks`` on the final database with its SPEF (SS):
+
+.. code-block:: text
+
+   FAIL clk_link insertion: 450.4 ps at u_transmit.u_replay.replay_flit[278]$_DFF_P_/CLK, offsets included (limit 350)
+   FAIL clk_link skew outside the groups: 108.7 ps over 12852 sinks, 305.6 to 414.3 ps, balanced latency 356.4 ps (limit 80)
+   FAIL clk_link port registers: 33.4 ps from their mean of 362.1 ps over 7147 registers (limit 25)
+   PASS clk_mesh port registers: 12.7 ps from their mean of 249.9 ps over 1154 registers (limit 20)
+   PASS landing translation_sram: target -30.0 ps, worst member -41.4 ps at u_translate.u_way0.macro/clk, 11.4 ps away (limit 15)
+   FAIL landing replay_sram: target -20.0 ps, worst member -88.0 ps at u_transmit.u_replay.u_slot3.macro/clk, 68.0 ps away (limit 15)
+   FAIL landing tracker_sram: target -40.0 ps, worst member -82.7 ps at u_tracker.u_bank1.macro/rclk, 42.7 ps away (limit 15)
+   FAIL landing translation_capture: target +20.0 ps, worst member -3.5 ps at u_translate.lru_update_way$_DFF_P_/CLK, 23.5 ps away (limit 15)
+   FAIL landing replay_capture: target +40.0 ps, worst member +94.1 ps at u_transmit.u_replay.replay_flit[278]$_DFF_P_/CLK, 54.1 ps away (limit 15)
+   FAIL landing loop_registers: target +20.0 ps, worst member -6.6 ps at u_issue.ev_access_error$_SDFF_PN0_/CLK, 26.6 ps away (limit 15)
+   PASS clk_mesh insertion: 262.6 ps (limit 350)
+   PASS clk_mesh skew: 17.5 ps over 1156 sinks, 245.1 to 262.6 ps (limit 80)
+   INFO clk_ring insertion 82.7 ps, skew 2.8 ps over 102 sinks
+   PASS hold buffers: 7953 cells, 579.77 um2, 4.77% of 12161.6 um2 of standard cells (limit under 8%)
+   PASS slvt share: 4172 of 71499 cells, 5.84% (limit 28%)
+   PASS utilization at floorplan: 48.26% of 37294.5 um2 after the scan swap (target 48 +- 2)
+
+Every offset stays within its 120 ps bound. The skew outside the groups, which passed in run 09
+(72.1 ps), fails here: of the 381 clk_link sinks outside the groups with more than 385 ps, 360 are
+in the transmit unit, and the latest are the packer's header registers
+(``u_transmit.u_packer.g_header[6]`` and ``[7]``, up to 414.3 ps), whose clock pins also broke the
+clock slew limit in run 09. We read this as their clock leaf
+wires, drawn again by the second router pass around its markers; the leaf nets were not inspected
+in this run.
