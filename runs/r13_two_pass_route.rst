@@ -113,9 +113,13 @@ Every offset stays within its 120 ps bound. The skew outside the groups, which p
 (72.1 ps), fails here: of the 381 clk_link sinks outside the groups with more than 385 ps, 360 are
 in the transmit unit, and the latest are the packer's header registers
 (``u_transmit.u_packer.g_header[6]`` and ``[7]``, up to 414.3 ps), whose clock pins also broke the
-clock slew limit in run 09. We read this as their clock leaf
-wires, drawn again by the second router pass around its markers; the leaf nets were not inspected
-in this run.
+clock slew limit in run 09. A look at the final database afterwards (a scratch OpenROAD session): the
+header registers of ``g_header[7]`` hang on their own gated clock, whose leaf is a BUFx12 SLVT
+buffer with 11 loads within 11 by 12 um, so their lateness comes from the depth of the gated
+branch, not from a long leaf wire. The clock slew miss of the sign-off run (below) sits on the
+skew stage's replay capture leaf ``replay_capture_leaf15588``: a BUFx4f LVT buffer at (169.0,
+53.7) um driving 8 replay flit registers spread over 27.7 by 16.7 um, a weak cell for that
+spread, in the same halo column where the IR drop peaks.
 
 Resuming the route from a routed database
 =========================================

@@ -120,8 +120,10 @@ the core sets the latency, and the target stays open with its best figure.
   attempts, see below), skew outside the groups 108.7 ps against 80 (72.1 ps in run 09), port
   registers 33.4 ps from their mean (limit 25), and five of the six scheduled groups land 23.5 to
   68.0 ps from their targets (limit 15). The latest sinks outside the groups are the packer's header
-  registers (up to 414.3 ps), whose clock wires the second router pass drew again; their leaf nets
-  have not been inspected yet. The tree and schedule were set on placement estimates.
+  registers (up to 414.3 ps), late from the depth of their gated branch (their leaf is a BUFx12 with
+  11 loads within 12 um). The clock slew miss (82.7 ps at TT at 9 pins, limit 60) is a skew-stage
+  leaf of the replay capture group: a BUFx4f LVT buffer driving 8 registers over 28 by 17 um. The
+  tree and schedule were set on placement estimates.
 - Setup at global route fails on clock-gate enables in the response unit, which depend on
   `host_rsp_ready` (450 ps input delay) and reach gate copies whose clock is about 50 ps ahead of
   their registers'. The same shape exists in the host input stage (`host_req_valid`) and the mesh
