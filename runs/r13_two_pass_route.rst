@@ -115,8 +115,8 @@ in the transmit unit, and the latest are the packer's header registers
 (``u_transmit.u_packer.g_header[6]`` and ``[7]``, up to 414.3 ps), whose clock pins also broke the
 clock slew limit in run 09. A look at the final database afterwards (a scratch OpenROAD session): the
 header registers of ``g_header[7]`` hang on their own gated clock, whose leaf is a BUFx12 SLVT
-buffer with 11 loads within 11 by 12 um, so their lateness comes from the depth of the gated
-branch, not from a long leaf wire. The clock slew miss of the sign-off run (below) sits on the
+buffer with 11 loads within 11 by 12 um, so their lateness lies upstream of the leaf, in the gated
+branch, which was not traced further. The clock slew miss of the sign-off run (below) sits on the
 skew stage's replay capture leaf ``replay_capture_leaf15588``: a BUFx4f LVT buffer at (169.0,
 53.7) um driving 8 replay flit registers spread over 27.7 by 16.7 um, a weak cell for that
 spread, in the same halo column where the IR drop peaks.

@@ -120,8 +120,8 @@ the core sets the latency, and the target stays open with its best figure.
   attempts, see below), skew outside the groups 108.7 ps against 80 (72.1 ps in run 09), port
   registers 33.4 ps from their mean (limit 25), and five of the six scheduled groups land 23.5 to
   68.0 ps from their targets (limit 15). The latest sinks outside the groups are the packer's header
-  registers (up to 414.3 ps), late from the depth of their gated branch (their leaf is a BUFx12 with
-  11 loads within 12 um). The clock slew miss (82.7 ps at TT at 9 pins, limit 60) is a skew-stage
+  registers (up to 414.3 ps), late upstream of their leaf (a BUFx12 with 11 loads within 12 um), in
+  their gated branch, which was not traced further. The clock slew miss (82.7 ps at TT at 9 pins, limit 60) is a skew-stage
   leaf of the replay capture group: a BUFx4f LVT buffer driving 8 registers over 28 by 17 um. The
   tree and schedule were set on placement estimates.
 - Setup at global route fails on clock-gate enables in the response unit, which depend on
