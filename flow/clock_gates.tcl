@@ -2,48 +2,6 @@
 # A gate that clocks hundreds of flops needs a subtree of its own, and the tree builder then pads
 # every ungated register to the gated branches' delay. Each gate is split into copies of at most
 # $limit sinks, grouped by location, so that the gates sit at the leaves of the tree.
-#
-# The sinks are cut into columns of equal count by x and then rows by y. Where a gate's registers
-# lie in two places, a column can take sinks from both, so a group whose box spans more than
-# $clock_gate_span um (half-perimeter) is then cut at the widest gap along the longer side of its
-# box until each part is within the span. Without that cut, on run 15's global route the packer
-# header registers' copies spanned about 80 um (x = 86 to 164 um), their clock pins had 225 ps of
-# slew and 75 ps of wire delay at FF, and the worst hold miss of the stage (-61.1 ps, a header
-# register's scan input) came from that late capture clock.
-set ::clock_gate_span 60.0
-
-# Half-perimeter of the sinks' box in um
-proc sinks_span { sinks } {
-  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
-  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
-  return [expr { ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0 }]
-}
-
-# Sinks {iterm x y} cut into groups, each within the sink limit and the span
-proc split_sinks { sinks limit } {
-  if { [llength $sinks] <= 1 || ([llength $sinks] <= $limit && [sinks_span $sinks] <= $::clock_gate_span) } {
-    return [list $sinks]
-  }
-  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
-  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
-  set index [expr { ([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2 }]
-  set sinks [lsort -integer -index $index $sinks]
-  # the widest gap, or the middle where no gap stands out (under 5 um)
-  set cut [expr { [llength $sinks] / 2 }]
-  set widest 0
-  for { set i 1 } { $i < [llength $sinks] } { incr i } {
-    set gap [expr { [lindex $sinks $i $index] - [lindex $sinks [expr { $i - 1 }] $index] }]
-    if { $gap > $widest } {
-      set widest $gap
-      set gap_cut $i
-    }
-  }
-  if { $widest >= 5000 } {
-    set cut $gap_cut
-  }
-  return [concat [split_sinks [lrange $sinks 0 [expr { $cut - 1 }]] $limit] \
-                 [split_sinks [lrange $sinks $cut end] $limit]]
-}
 proc clone_clock_gates { limit } {
   set block [ord::get_db_block]
   set cloned 0
@@ -65,12 +23,12 @@ proc clone_clock_gates { limit } {
         lappend sinks [list $iterm $x $y]
       }
     }
-    if { [llength $sinks] == 0 || ([llength $sinks] <= $limit && [sinks_span $sinks] <= $::clock_gate_span) } {
+    set count [llength $sinks]
+    if { $count <= $limit } {
       continue
     }
 
     # columns by x, then groups by y inside each column
-    set count [llength $sinks]
     set groups [expr { ($count + $limit - 1) / $limit }]
     set columns [expr { max(1, int(round(sqrt($groups)))) }]
     set per_column [expr { ($count + $columns - 1) / $columns }]
@@ -87,15 +45,6 @@ proc clone_clock_gates { limit } {
       for { set row 0 } { $row < $rows } { incr row } {
         lappend clusters [lrange $members [expr { $row * $per_row }] [expr { ($row + 1) * $per_row - 1 }]]
       }
-    }
-    # a group that spans two distant places is cut at its widest gap (see split_sinks)
-    set refined {}
-    foreach cluster $clusters {
-      set refined [concat $refined [split_sinks $cluster $limit]]
-    }
-    set clusters $refined
-    if { [llength $clusters] < 2 } {
-      continue
     }
 
     # one copy for every cluster but the first, placed at its centre
