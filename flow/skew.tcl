@@ -92,12 +92,173 @@ while { [llength $pending] > 0 } {
 utl::report "[llength $taps] taps on the clk_link tree"
 
 # EARLY GROUPS
-# Each macro clock pin gets a buffer of its own beside a tap of the tree, and the buffer drives the
-# wire to the macro. The tap is the latest one whose predicted arrival at the pin is still early
-# enough, and a tap that turns out late is traded for an earlier one. Delay cells then bring the
-# pin onto its target. The parasitics are estimated again after each hand-made connection.
+# Each macro clock pin gets a chain of its own from a tap of the tree: a buffer beside the tap, a
+# repeater at most every 40 um along the way, and a last buffer at the row point nearest to the
+# pin, so that the macro sees a sharp edge however far the tap is. On run 15's global route the
+# single buffer beside the tap drove 60 to 100 um of wire to the pin, and the macro clock pins had
+# 68 to 318 ps of slew at SS; in run 17 the tracker's write clock took a tap on the far side of its
+# macro and had 383 ps. The distance to a tap is taken to the pin's row point, with the way round
+# the macro added for a tap behind the pin's side. The tap is the latest one whose
+# predicted arrival is still early enough, and a tap that turns out late is traded for an earlier
+# one. Delay cells then bring the pin onto its target. The parasitics are estimated again after
+# each hand-made connection.
 set buffer_delay 25.0
 set wire_rate 0.25
+set repeater_span 40.0
+set chain_cell BUFx8_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+
+# PLACEABLE POINTS
+# The rows are cut under the macros and their halos, and the replay channels hold no rows at all,
+# so a chain buffer goes to the nearest point of a row; a buffer left off the rows would be moved
+# there by the legalizer, far from where its delay was measured.
+set row_spans {}
+set row_y0 ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  set row_height [$box dy]
+  if { $row_y0 == "" || [$box yMin] < $row_y0 } {
+    set row_y0 [$box yMin]
+  }
+}
+
+proc placeable { x y } {
+  global row_spans row_height row_y0 dbu
+  set row_y [expr { $row_y0 + int(floor(($y - $row_y0) / double($row_height))) * $row_height }]
+  if { ![dict exists $row_spans $row_y] } {
+    return 0
+  }
+  set margin $dbu
+  foreach span [dict get $row_spans $row_y] {
+    lassign $span low high
+    if { $x >= $low + $margin && $x <= $high - $margin } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The placeable point nearest to x y, searched on square rings of 0.5 um steps.
+proc nearest_placeable { x y } {
+  global dbu
+  if { [placeable $x $y] } {
+    return [list $x $y]
+  }
+  set step [expr { $dbu / 2 }]
+  for { set ring 1 } { $ring <= 400 } { incr ring } {
+    set best ""
+    set best_distance 1e18
+    set reach [expr { $ring * $step }]
+    for { set t -$ring } { $t <= $ring } { incr t } {
+      set along [expr { $t * $step }]
+      foreach { cx cy } [list [expr { $x + $along }] [expr { $y + $reach }] [expr { $x + $along }] \
+        [expr { $y - $reach }] [expr { $x + $reach }] [expr { $y + $along }] [expr { $x - $reach }] \
+        [expr { $y + $along }]] {
+        if { [placeable $cx $cy] } {
+          set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+          if { $distance < $best_distance } {
+            set best_distance $distance
+            set best [list $cx $cy]
+          }
+        }
+      }
+    }
+    if { $best != "" } {
+      return $best
+    }
+  }
+  error "no row within 200 um of [expr { $x / $dbu }] [expr { $y / $dbu }] um"
+}
+
+# The placeable point nearest to a macro clock pin, and the side of the macro it lies on.
+proc pin_access_point { iterm } {
+  set box [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  lassign [nearest_placeable [expr { ([$pin xMin] + [$pin xMax]) / 2 }] \
+    [expr { ([$pin yMin] + [$pin yMax]) / 2 }]] x y
+  if { $x < [$box xMin] } {
+    set side west
+  } elseif { $x > [$box xMax] } {
+    set side east
+  } elseif { $y > [$box yMax] } {
+    set side north
+  } else {
+    set side south
+  }
+  return [list $x $y $side]
+}
+
+# Distance in um from a tap to the point in front of the pin. A tap behind the pin's edge, within
+# the macro's span, has to go round the nearer end of the macro.
+proc tap_distance { tap_x tap_y access box } {
+  global dbu
+  lassign $access x y side
+  set distance [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
+  switch $side {
+    west  { set behind [expr { $tap_x > [$box xMin] && $tap_y > [$box yMin] && $tap_y < [$box yMax] }] }
+    east  { set behind [expr { $tap_x < [$box xMax] && $tap_y > [$box yMin] && $tap_y < [$box yMax] }] }
+    south { set behind [expr { $tap_y > [$box yMin] && $tap_x > [$box xMin] && $tap_x < [$box xMax] }] }
+    north { set behind [expr { $tap_y < [$box yMax] && $tap_x > [$box xMin] && $tap_x < [$box xMax] }] }
+  }
+  if { $behind } {
+    if { $side == "west" || $side == "east" } {
+      set around [expr { min($tap_y - [$box yMin], [$box yMax] - $tap_y) }]
+    } else {
+      set around [expr { min($tap_x - [$box xMin], [$box xMax] - $tap_x) }]
+    }
+    set distance [expr { $distance + 2 * $around }]
+  }
+  return [expr { $distance / double($dbu) }]
+}
+
+# Builds the chain from a tap net to the macro pin, and returns its first buffer. A chain built
+# before for the same pin is taken out first.
+set chains {}
+proc build_chain { name iterm tap_net tap_x tap_y access distance } {
+  global block chains chain_cell repeater_span
+  if { [dict exists $chains $name] } {
+    lassign [dict get $chains $name] old_insts old_nets
+    $iterm disconnect
+    foreach inst $old_insts {
+      foreach old [$inst getITerms] {
+        $old disconnect
+      }
+      odb::dbInst_destroy $inst
+    }
+    foreach net $old_nets {
+      odb::dbNet_destroy $net
+    }
+  }
+  lassign $access x y
+  set stages 0
+  if { $distance > 10.0 } {
+    set stages [expr { int(ceil($distance / $repeater_span)) }]
+  }
+  set master [[ord::get_db] findMaster $chain_cell]
+  set insts {}
+  set nets {}
+  set input $tap_net
+  for { set k 0 } { $k <= $stages } { incr k } {
+    set inst_name [expr { $k == 0 ? "${name}_buffer" : "${name}_repeater$k" }]
+    set inst [odb::dbInst_create $block $master $inst_name]
+    set fraction [expr { $stages == 0 ? 0.0 : double($k) / $stages }]
+    $inst setLocation {*}[nearest_placeable [expr { round($tap_x + $fraction * ($x - $tap_x)) }] \
+      [expr { round($tap_y + $fraction * ($y - $tap_y)) }]]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block [expr { $k == $stages ? "${name}_net" : "${name}_net$k" }]]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend insts $inst
+    lappend nets $net
+    set input $net
+  }
+  $iterm connect $input
+  dict set chains $name [list $insts $nets]
+  return [lindex $insts 0]
+}
+
 foreach group [dict keys $skew_schedule] {
   if { [dict get $skew_schedule $group direction] != "early" } {
     continue
@@ -108,13 +269,11 @@ foreach group [dict keys $skew_schedule] {
     set inst [$iterm getInst]
     set pin_name [[$iterm getMTerm] getName]
     set loads [list [get_pins [$inst getName]/$pin_name]]
-    set box [$iterm getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set access [pin_access_point $iterm]
+    set box [$inst getBBox]
     set name [string map {. _} [$inst getName]]_$pin_name
 
     set tried {}
-    set buffer ""
     for { set attempt 0 } { $attempt < 5 } { incr attempt } {
       set best ""
       set best_predicted -1e9
@@ -126,39 +285,28 @@ foreach group [dict keys $skew_schedule] {
           continue
         }
         lassign [$driver getLocation] tap_x tap_y
-        set distance [expr { (abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0 }]
-        set predicted [expr { $arrival + $buffer_delay + $wire_rate * $distance }]
+        set distance [tap_distance $tap_x $tap_y $access $box]
+        set stages [expr { $distance > 10.0 ? int(ceil($distance / $repeater_span)) + 1 : 1 }]
+        set predicted [expr { $arrival + $stages * $buffer_delay + $wire_rate * $distance }]
         if { $predicted <= $target && $predicted > $best_predicted } {
           set best_predicted $predicted
-          set best [list $tap_net $arrival $tap_x $tap_y $distance]
+          set best [list $tap_net $arrival $tap_x $tap_y $distance $stages]
         }
         if { $arrival < $earliest_arrival } {
           set earliest_arrival $arrival
-          set earliest [list $tap_net $arrival $tap_x $tap_y $distance]
+          set earliest [list $tap_net $arrival $tap_x $tap_y $distance $stages]
         }
       }
       if { $best == "" } {
         set best $earliest
       }
-      lassign $best tap_net arrival tap_x tap_y distance
+      lassign $best tap_net arrival tap_x tap_y distance stages
       lappend tried [$tap_net getName]
-      if { $buffer == "" } {
-        set buffer ${name}_buffer
-        set buffer_inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $buffer]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [$buffer_inst findITerm Y] connect $net
-        $iterm connect $net
-      } else {
-        [$buffer_inst findITerm A] disconnect
-      }
-      [$buffer_inst findITerm A] connect $tap_net
-      $buffer_inst setLocation $tap_x $tap_y
-      $buffer_inst setPlacementStatus PLACED
+      set buffer_inst [build_chain $name $iterm $tap_net $tap_x $tap_y $access $distance]
       estimate_parasitics -placement
       set reached [mean_arrival $loads]
       if { $distance > 1.0 } {
-        set wire_rate [expr { min(1.0, max(0.05, ($reached - $arrival - $buffer_delay) / $distance)) }]
+        set wire_rate [expr { min(1.0, max(0.02, ($reached - $arrival - $stages * $buffer_delay) / $distance)) }]
       }
       if { $reached <= $target + 10.0 } {
         break
@@ -171,15 +319,15 @@ foreach group [dict keys $skew_schedule] {
 
     # With every tap late, the pin goes back to the one that came closest.
     if { $reached > $target + 10.0 && $closest_reached < $reached } {
-      lassign $closest tap_net arrival tap_x tap_y distance
-      [$buffer_inst findITerm A] disconnect
-      [$buffer_inst findITerm A] connect $tap_net
-      $buffer_inst setLocation $tap_x $tap_y
+      lassign $closest tap_net arrival tap_x tap_y distance stages
+      set buffer_inst [build_chain $name $iterm $tap_net $tap_x $tap_y $access $distance]
       estimate_parasitics -placement
     }
+    set buffer [$buffer_inst getName]
     delay_to_target $buffer $loads $target
-    utl::report [format "%s %s/%s: tap %s, target %.1f ps, reached %.1f ps" $group [$inst getName] \
-      $pin_name [$tap_net getName] $target [mean_arrival $loads]]
+    utl::report [format "%s %s/%s: tap %s, %d buffers over %.1f um, target %.1f ps, reached %.1f ps" $group \
+      [$inst getName] $pin_name [$tap_net getName] [llength [lindex [dict get $chains $name] 0]] $distance \
+      $target [mean_arrival $loads]]
   }
 }
 estimate_parasitics -placement
