@@ -31,7 +31,19 @@ foreach inst [$block getInsts] {
 set setup_swaps [vt_repair_setup 8]
 set hold_swaps [vt_repair_hold 8]
 
-write_db $build/5_3_eco.odb
+# SWAP LIST
+# extract_parasitics drops the router's patches from the database in memory (run 16's final layout
+# lost all 133,362 of them, and sign-off's checker found 21,471 M2 minimum-area misses), so this
+# session writes no database: it lists the swaps, and flow/eco_apply.tcl makes them on the routed
+# database as the router wrote it.
+set swaps [open $build/reports/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [dict get $before [$inst getName]] != $master } {
+    puts $swaps "[$inst getName] $master"
+  }
+}
+close $swaps
 
 # REPORTS
 # The parasitics are those of the routed wires, which the swaps leave as they are.

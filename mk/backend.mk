@@ -49,10 +49,12 @@ $(FLOW_BUILD)/5_2_droute.odb: $(FLOW_STAMPS)/droute.sha
 
 # ECO ON THE ROUTED DATABASE
 # Setup and hold repair on extracted parasitics by flavour swaps, which change no wire.
-stage_inputs_eco = $(FLOW_BUILD)/5_2_droute.odb flow/eco.tcl flow/vt_swap.tcl $(BACKEND_COMMON)
+# The swaps are chosen in one session and made in another, on the database as the router wrote it.
+stage_inputs_eco = $(FLOW_BUILD)/5_2_droute.odb flow/eco.tcl flow/eco_apply.tcl flow/vt_swap.tcl $(BACKEND_COMMON)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_3_eco_apply.log flow/eco_apply.tcl
 
 # FILL, NETLIST, PARASITICS AND GDS
 # The generated layer technology names its LEFs relative to the DEF's folder, so it is written
