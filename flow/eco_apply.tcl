@@ -8,7 +8,10 @@ set db [ord::get_db]
 set count 0
 set list [open $build/reports/eco_swaps.txt]
 while { [gets $list line] >= 0 } {
-  lassign $line name master_name
+  # Names keep the database's escapes, so the line is cut at its last space, not read as a list.
+  set cut [string last " " $line]
+  set name [string range $line 0 [expr { $cut - 1 }]]
+  set master_name [string range $line [expr { $cut + 1 }] end]
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if { $inst == "NULL" || $master == "NULL" } {
