@@ -445,10 +445,12 @@ pin and drives the wire to the tree's root at the centre of the sinks, because t
 own driver is only a BUFx4. The trees are built from SLVT buffers (BUFx4f to BUFx12),
 estimated on M5, and every clock gate with more than 20 sinks is split into copies of at
 most 20 sinks, each placed at its cluster's centre, so that the gates sit at the leaves
-and the ungated registers are not padded to the gated branches' depth. A cluster whose
-sinks span more than 60 um is cut at its widest gap, so that no copy clocks registers in
-two distant places. The SRAM clock
-pins are taken off the tree before it is built and hung on it by the skew stage.
+and the ungated registers are not padded to the gated branches' depth. The SRAM clock
+pins are taken off the tree before it is built and hung on it by the skew stage, each
+through a chain of its own: a buffer beside a tap of the tree, a repeater at most every
+40 um, and a last buffer on the row nearest the pin, so that the macro sees a sharp edge
+(runs 17 and 18: a cut of gate copies at 60 um made global route worse and was reverted;
+the chains gave nine of eleven macro clock pins 37 to 56 ps of slew at global route).
 
 Skew outside the scheduled groups is at most 80 ps. Port registers are balanced as one
 group within 25 ps of their mean arrival on ``clk_link`` and 20 ps on ``clk_mesh``,

@@ -25,6 +25,9 @@ run   description                        stage       WNS (ps)    TNS (ps)    hol
 13    run 11, two router passes          final [4]   -68.1       -414.6      -24.4    0         2,736   71,499       12,162 um2
 14    run 11, whole router (lost)        droute [5]  \-          \-          \-       0         2,736   \-           \-
 15    rebuild, grid and groute repair    groute [6]  -11.8       -19.3       -61.1    0         23,317  \-           12,326 um2
+16    run 15, two router passes, ECO     final [7]   0.0         0.0         -55.7    0         2,590   71,251       12,326 um2
+17    gate copies cut at 60 um           groute      -166.2      -1,725.2    -116.8   0         \-      \-           12,436 um2
+18    chains to macro clock pins         groute      -11.1       -24.7       -53.9    0         \-      \-           12,326 um2
 ====  =================================  ==========  ==========  ==========  =======  ========  ======  ===========  ================
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:
@@ -34,7 +37,9 @@ first full pass through GDS", "Run 08: global route with reduced layer capacity"
 routed database and whole sign-off run", "Run 10: open corridor, tie cells and scan_en leaves",
 "Run 11: stronger grid, closed corridor, SDFHx2 scan flops" (runs 11 and 12) "Run 13: run 11
 through two router passes, GDS and whole sign-off" "Run 14: the whole router on run 11, lost
-with its machine" and "Run 15: the whole flow rebuilt to global route, and one router pass".
+with its machine", "Run 15: the whole flow rebuilt to global route, and one router pass", "Run
+16: run 15 through two router passes, ECO, GDS and layout checks", "Run 17: clock gate copies cut
+at 60 um, global route" and "Run 18: buffer chains to the macro clock pins".
 Hold is the worst hold slack at FF in ps. [1] Run 07's detailed route was stopped at 80% of its
 first pass with 28,950 markers, so its last figures are those of global route. [2] Run 09 stopped
 detailed route after its first pass and skipped the ECO stage; its figures are the flow's own on the
@@ -46,3 +51,6 @@ its figures are the flow's own on the final SPEF, and DRC is the router's marker
 its second pass, equal to run 13's.
 [6] Run 15's figures are those of global route; DRC is the router's marker count after its first
 pass, a study run on that database.
+[7] Run 16's route is the router's database after its second pass, carried on when the session
+had no room for the third; its figures are the flow's own on the final SPEF after the flavour-swap
+ECO (setup met), and DRC is the router's marker count after that pass.

@@ -11,7 +11,7 @@ one flat level `frq`, with 9 SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture is the routed design of run 13 (two passes of detailed route, before fill), one colour
+The picture is the final database of run 16 (two passes of detailed route, flavour-swap ECO), one colour
 for each unit: host input (orange), translation (red), window (pink), issue (yellow), tracker
 (violet), response (green), transmit and replay (light blue), receive (dark blue), mesh stages (grey,
 at the ends of the corridor), ring (black), SRAM macros (dark grey); light grey cells are clock,
@@ -32,7 +32,15 @@ router passes, GDS and whole sign-off" (`runs/`). Its layout comes from the flow
 Run 15 rebuilt every result from the committed files on a new machine, with the later grid, skew
 and global-route changes, as far as global route and one router pass (see "Run 15: the whole flow
 rebuilt to global route, and one router pass"): no overflow, setup -11.8 ps at 2 endpoints and hold
--61.1 ps at 723 at global route. It has no final layout, so the figures below stay those of run 13.
+-61.1 ps at 723 at global route. Run 16 took run 15 through two router passes (2,590 markers),
+the flavour-swap ECO, fill and GDS with the flow of commit a2a63aa, and ran the project's checks
+and the sign-off command's layout and deck groups on it (see "Run 16: run 15 through two router
+passes, ECO, GDS and layout checks"): setup met, hold -55.7 ps at FF at 956 endpoints on the
+flow's own report. The whole sign-off command has not run on run 16, so the timing rows below that
+name run 13 are still run 13's. Runs 17 and 18 judged two tree changes at global route: the clock
+gate cut of commit ef87cc6 made global route worse and is reverted, and buffer chains to the macro
+clock pins (commit 1272ba8) are kept; no route has been run with them. Run 16's layout comes from
+the flow of commit a2a63aa with the ECO stage of commit 11f5962.
 Against run 09, the first routed run, markers fell from 22,944 to 2,736, LVS shorts from 1,669 to
 113, slew misses from 1,001 to 344 pins, and IR drop from 4.92% and 13.41% to 3.06% and 2.77%.
 
@@ -40,7 +48,10 @@ Against run 09, the first routed run, markers fell from 22,944 to 2,736, LVS sho
 
 Figures name their run (see `runs/`). Timing is at SS for setup and FF for hold. Run 13 figures are
 from the whole `signoff run` on the routed design (two detailed-route passes, no ECO) and from
-`make checks` on the final database with its extracted SPEF, unless a row says otherwise; TNS is
+`make checks` on the final database with its extracted SPEF, unless a row says otherwise. Run 16
+figures are from `make checks` on run 16's final database with its SPEF, from the sign-off
+command's layout and deck groups (`--only layout,decks`), or, for timing, from the flow's own
+report on the final SPEF; the whole command has not run on run 16. TNS is
 summed from the sign-off command's own slack tables.
 
 | target (the specification's) | limit | measured | run |
@@ -52,26 +63,26 @@ summed from the sign-off command's own slack tables.
 | instances | about 48,000 | 51,098 at synthesis, 71,499 after routing (447,996 filler cells besides) | runs 07 and 13 |
 | write-window depth | 64 to 128 | 64 | run 01 |
 | utilization after the scan swap | 48% | 48.26% (core 236.52 x 157.68 um, die 249.48 x 166.32 um) | run 07 |
-| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the final netlist | run 13 |
+| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the final netlist | runs 13 and 16 |
 | logic checks (size, structure, equivalence, RTL match, crossings, gate-level bench) | pass | all pass on the final netlist | run 13 |
-| clk_link setup, func | no negative slack | **-68.1 ps** at SS (16 endpoints, TNS -241.7 ps, SRAM read into the replay flit registers), output setup **-58.0 ps** (7 `link_tx_flit` outputs, TNS -138.3 ps); TT and FF met | run 13, before the ECO repair |
-| clk_link hold, func | no negative slack | **-24.4 ps** at FF (520 endpoints, TNS -1,438 ps), **-14.8 ps** at TT (19); SS met | run 13, before the ECO repair |
+| clk_link setup, func | no negative slack | **-68.1 ps** at SS (16 endpoints, TNS -241.7 ps, SRAM read into the replay flit registers), output setup **-58.0 ps** (7 `link_tx_flit` outputs, TNS -138.3 ps); TT and FF met | run 13, before the ECO repair; run 16 after the flavour-swap ECO: met (flow's own report) |
+| clk_link hold, func | no negative slack | **-24.4 ps** at FF (520 endpoints, TNS -1,438 ps), **-14.8 ps** at TT (19); SS met | run 13, before the ECO repair; run 16 after the ECO: **-55.7 ps** at FF (956 endpoints, TNS -8,811.5 ps, flow's own report) |
 | shift mode | no negative slack | hold **-24.4 ps** at FF (521 endpoints), **-14.8 ps** at TT (20), met at SS; setup met at SS, TT and FF | run 13 |
 | clk_mesh setup and hold | no negative slack | 0 and -0.5 ps (2 endpoints), flow's own report on the final SPEF | run 13 |
 | slew | Liberty's and the SDC's 320 ps | **344 pins over at SS** (97 at FF), worst 0.647 ns (response slot data, port buffers) | run 13, before the ECO repair |
-| clk_link insertion, offsets included | at most 350 ps | **450.4 ps** (balanced tree 305.6 to 414.3 ps, mean 356.4 ps) | run 13 |
-| clk_link skew outside the scheduled groups | at most 80 ps | **108.7 ps** (72.1 ps in run 09) | run 13 |
-| clk_link port registers | within 25 ps of their mean | **33.4 ps** | run 13 |
-| scheduled offsets | within 120 ps, each within 15 ps of schedule | all within 120 ps; translation_sram 11.4 ps from its target, **the other five groups 23.5 to 68.0 ps** | run 13 |
-| clk_mesh insertion and skew | at most 350 ps and 80 ps | 262.6 ps and 17.5 ps; port registers 12.7 ps from their mean (limit 20) | run 13 |
-| hold buffers at FF | under 8% of cell area | 4.77% | run 13 |
-| SLVT share | at most 28% of cells | 5.84% | run 13 |
+| clk_link insertion, offsets included | at most 350 ps | **458.6 ps** (run 13: 450.4 ps) | run 16 |
+| clk_link skew outside the scheduled groups | at most 80 ps | **129.0 ps**, 301.7 to 430.7 ps (run 13: 108.7 ps) | run 16 |
+| clk_link port registers | within 25 ps of their mean | **58.1 ps** (run 13: 33.4 ps) | run 16 |
+| scheduled offsets | within 120 ps, each within 15 ps of schedule | all within 120 ps; translation_sram 8.6 ps from its target, **replay_sram 80.1 ps, tracker_sram 67.9 ps, the late groups 28.1 to 66.4 ps** | run 16 |
+| clk_mesh insertion and skew | at most 350 ps and 80 ps | 269.2 ps and 27.7 ps; port registers 19.2 ps from their mean (limit 20) | run 16 |
+| hold buffers at FF | under 8% of cell area | 4.01% | run 16 |
+| SLVT share | at most 28% of cells | 6.52% | run 16 |
 | global route overflow | 0 | 0 | run 11 |
-| detailed route, router's checker | no marker | **2,736 markers** after two passes (24,602 after the first); sign-off's checker fails 29 of 32 rule and layer items | run 13 |
-| DRC | clean | **11 rules**, 182 markers on the 85 of 425 windows checked | run 13 |
-| LVS | clean | **113 shorts**; opens, ports and wells pass | run 13 |
-| static IR drop per rail | within 2% | **VDD 3.06% (21.4 mV), VSS 2.77% (19.4 mV)** | run 13 |
-| power | figure only | 125.5 mW (the sign-off record's figure) | run 13 |
+| detailed route, router's checker | no marker | **2,590 markers** after two passes (23,317 after the first); sign-off's checker fails 28 of 31 rule and layer items (1,624 violations) | run 16 |
+| DRC | clean | **10 rules**, 134 markers on the 85 of 425 windows checked (run 13: 11 rules, 182) | run 16 |
+| LVS | clean | **96 shorts** (run 13: 113); opens, ports, wells and the GDS's wires pass | run 16 |
+| static IR drop per rail | within 2% | VDD 1.95% (13.6 mV), **VSS 2.03% (14.2 mV)** (run 13: 3.06% and 2.77%) | run 16, sign-off's ir check |
+| power | figure only | 126.97 mW (the sign-off command's figure) | run 16 |
 
 The clock trees are built from SLVT buffers with a wide buffer at each clock pin, and every clock gate
 with more than 20 sinks is split into copies at the leaves. The balanced clk_link tree still has a
@@ -86,17 +97,33 @@ the core sets the latency, and the target stays open with its best figure.
 
 - One run does not fit a working session on this machine: about 80 minutes to the repair stage,
   50 for global route, four hours or more for the router and 110 minutes for the whole sign-off
-  command, and build folders do not outlive a machine. The route has to get cheaper before a
-  signed-off result can come out of one session. Run 15's first router pass, on a global route
-  that leaves more of M2 to M4 free, gave 23,317 markers in 73 minutes (run 13: 24,602 in 56), so
-  the lower layers' global capacity is not the lever.
-- Hold at global route (run 15): -61.1 ps at 723 endpoints. The resizer's hold repair did not end
-  on run 15's placement under any bound it offers (two tries stopped past 2,800 iterations, TNS
-  fixed at -1,513.6 ps with a 5 ps margin), so the stage repairs hold by flavour swaps, which
-  leave these misses. The worst come from clock gate copies whose registers lie in two places 75 um
-  apart (the packer header registers: 225 ps of clock slew and 75 ps of wire delay at FF on the
-  last clock net); the copies are now cut at their widest gap past 60 um (commit ef87cc6), which a
-  scratch tree run showed removes the long leaves, and no global route has been run with it yet.
+  command. Run 16's router took 84 minutes for its first pass and 146 for its second on 12 threads
+  (3 h 50 min in all, 2,590 markers left), and the third would not have ended in the session.
+  The route has to get cheaper before a signed-off result can come out of one session. Run 15's
+  first router pass, on a global route that leaves more of M2 to M4 free, gave 23,317 markers in
+  73 minutes (run 13: 24,602 in 56), so the lower layers' global capacity is not the lever. The
+  first pass's markers gather at the die's south edge under the mesh corridor and under the replay
+  check macro, and name the scan-enable leaves more than any other nets (4,478 times); neither
+  has been acted on.
+- Hold (run 16, flow's own report on the final SPEF): -55.7 ps at FF at 956 endpoints after the
+  flavour-swap ECO, TNS -8,811.5 ps. The worst are the tracker bank 1 write inputs, whose clock
+  came from the skew stage's single buffer driving 60 um of wire to the pin (changed in commit
+  1272ba8, run 18), and scan inputs of the late-clocked replay flit registers whose scan
+  predecessors are packer registers on the balanced tree: the scan stitch crosses a scheduled
+  group. The resizer's hold repair did not end on run 15's placement under any bound it offers
+  (two tries stopped past 2,800 iterations, TNS fixed at -1,513.6 ps with a 5 ps margin), so the
+  global-route stage repairs hold by flavour swaps, which leave these misses. The clock gate cut
+  of commit ef87cc6, which removed the long gate leaves of the packer header copies, made global
+  route worse (run 17: setup -166.2 ps, hold -116.8 ps) and is reverted.
+- Global-route repair loses most of what it gains in the legalizer: in runs 15 and 18 setup was met
+  with 15 ps of margin before each round's legalization and read -78.3 and -226.3 ps after it,
+  with cells moved up to 71.5 and 78 um. The repair stage's rounds have to leave room for their
+  buffers, or bound the displacement; this has not been tried.
+- Two replay macros' clock pins (slots 2 and 3) face the channel between them near the core's top
+  edge, where no row lies within 60 um, so even with the chains of commit 1272ba8 their last
+  buffer drives 65 to 73 um over the macros (198 and 211 ps of slew at global route, run 18).
+  Turning the replay macros so that their pins come to the channels' south ends is a floorplan
+  change that has not been made.
 
 - Detailed route is not clean. Run 13's router took 56 minutes for its first pass (24,602 markers)
   and 96 minutes for its second (2,736 markers, 89% fewer), on 14 threads with up to 35 GB; the run
@@ -107,6 +134,7 @@ the core sets the latency, and the target stays open with its best figure.
   route has to run in one session. Run 10 ruled out cell density as the cause of the slow first
   pass, and run 12 showed that SDFHx2 scan flops (D and SI on M1) cost global route 6% more wire,
   so the flow keeps SDFHx1 (see "Run 11: stronger grid, closed corridor, SDFHx2 scan flops").
+  Run 16's route was stopped after its second pass too (2,590 markers).
 - The ECO stage (`flow/eco.tcl`) cleared setup (+1.2 ps, from -68.1 ps) and hold (+2.0 ps with
   1,260 buffers, from -24.4 ps at 751 endpoints) and 149 slew misses on run 13's extracted
   parasitics, but its incremental route of the 2,757 nets that it touched visits every window of the
@@ -115,7 +143,16 @@ the core sets the latency, and the target stays open with its best figure.
   before repair. The ECO stage now repairs by flavour swaps alone, which change no wire: on run 13's
   database it met setup with 128 SLVT swaps and took hold from -24.4 ps at 751 endpoints to -14.3 ps
   at 92 with 507 swaps (see "Run 14: the whole router on run 11, lost with its machine"); the rest of
-  hold is repaired with a margin at global route.
+  hold is repaired with a margin at global route. On run 16 it met setup with 24 swaps and left
+  hold at -55.7 ps (956 endpoints) with 261. Its first form wrote its database after extracting
+  parasitics, which drops the router's patches (run 16's first final layout lost all 133,362 of
+  them, and sign-off read 21,471 M2 minimum-area misses and 22,625 V1 enclosure markers); the
+  stage now lists its swaps and makes them on the routed database in a second session (commits
+  5870a24 and 11f5962).
+- IR drop (run 16, sign-off's ir check, the grid of commit b771a35): VDD 1.95% (13.6 mV) passes,
+  VSS 2.03% (14.2 mV) fails by 0.03 points at a clock buffer that the skew stage stacks beside the
+  tree's taps in the pin-side halo west of the replay check macro. The paragraph below is run 13's
+  analysis on the earlier grid.
 - IR drop fails on both rails in run 13 (VDD 3.06%, 21.4 mV; VSS 2.77%, 19.4 mV; limit 2%), down
   from 4.92% and 13.41% in run 09 with the straps to the macros' edges and the stronger upper grid.
   Of the 523,760 supply pins in the check's voltage table (fillers included), the median drop is
