@@ -41,8 +41,10 @@ name run 13 are still run 13's. Runs 17 and 18 judged two tree changes at global
 gate cut of commit ef87cc6 made global route worse and is reverted, and buffer chains to the macro
 clock pins (commit 1272ba8) are kept; no route has been run with them. Run 16's layout comes from
 the flow of commit a2a63aa with the ECO stage of commit 11f5962.
-Against run 09, the first routed run, markers fell from 22,944 to 2,736, LVS shorts from 1,669 to
-113, slew misses from 1,001 to 344 pins, and IR drop from 4.92% and 13.41% to 3.06% and 2.77%.
+
+Against run 09, the first routed run, markers fell from 22,944 to 2,590 (run 16), LVS shorts from
+1,669 to 96 (run 16), slew misses from 1,001 to 344 pins (run 13), and IR drop from 4.92% and
+13.41% to 1.95% and 2.03% (run 16).
 
 ## Targets and results
 
