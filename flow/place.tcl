@@ -63,6 +63,112 @@ foreach macro $macros {
   }
 }
 
+# TRANSMIT REGISTERS
+# In run 23 the placer put the 512 replay flit registers and the 512 link_tx_flit registers at a
+# median x of about 100 um, west of the corridor: 150 um from their link_tx_flit ports and 50 to
+# 130 um from the replay macros whose read data the replay flit registers capture. The repair's
+# buffers on those read paths stood in the rowless replay channels, legalization moved them out,
+# and setup was lost there. These registers are therefore placed by script under the replay macros
+# and held fixed through both global placements, so that the SEC-DED decode, the encode and the
+# payload select are placed around them: flit bits 0 to 255 (slots 0 and 1) between the corridor
+# and the check macro, at the mouth of their channel, and bits 256 to 511 (slots 2 and 3) east of
+# the check macro, at the mouth of theirs, short of the east edge so that the link_rx registers
+# keep their place beside their ports. Bit by bit, the replay flit register stands beside the
+# link_tx_flit register that it feeds, one register in every other slot of a row. They are
+# released before legalization. A placement region served worse: the placer sizes a region by its
+# bounding box and counts the corridor's blockage against it, and with the corridor as a region
+# of its own the placed wire length doubled.
+set transmit_east_gap 10.8
+
+proc transmit_registers { low high } {
+  set block [ord::get_db_block]
+  set keyed {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^u_transmit\.(link_tx_flit|u_replay\.replay_flit)\\?\[(\d+)\\?\]} [$inst getName] -> kind bit]
+         && $bit >= $low && $bit <= $high } {
+      lappend keyed [list $bit [expr { $kind == "link_tx_flit" }] $inst]
+    }
+  }
+  set expected [expr { 2 * ($high - $low + 1) }]
+  if { [llength $keyed] != $expected } {
+    error "transmit registers: [llength $keyed] found for bits $low to $high, $expected expected"
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
+proc place_transmit_registers { registers left right top report } {
+  set block [ord::get_db_block]
+  set width [um [[[lindex $registers 0] getMaster] getWidth]]
+  set slot [expr { 2 * $width }]
+  set taps [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match TAPCELL* [[$inst getMaster] getName]] } {
+      set box [$inst getBBox]
+      dict lappend taps [$box yMin] [list [um [$box xMin]] [um [$box xMax]]]
+    }
+  }
+  # Rows that span the box, allowing for a row that starts up to a site pitch inside it.
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [um [$box yMax]] <= $top + 1e-6 && [um [$box xMin]] <= $left + 0.1 && [um [$box xMax]] >= $right } {
+      lappend rows [list [um [$box yMin]] $row [expr { max($left, [um [$box xMin]]) }]]
+    }
+  }
+  set index 0
+  set bottom $top
+  foreach item [lsort -real -decreasing -index 0 $rows] {
+    lassign $item y row row_left
+    set x [expr { ceil($row_left / $::site_width - 1e-6) * $::site_width }]
+    while { $index < [llength $registers] && $x + $width <= $right } {
+      set clear 1
+      if { [dict exists $taps [dbu $y]] } {
+        foreach span [dict get $taps [dbu $y]] {
+          lassign $span tap_left tap_right
+          if { $x < $tap_right && $tap_left < $x + $width } {
+            set x [expr { ceil($tap_right / $::site_width - 1e-6) * $::site_width }]
+            set clear 0
+          }
+        }
+      }
+      if { !$clear } {
+        continue
+      }
+      set inst [lindex $registers $index]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus FIRM
+      set x [expr { $x + $slot }]
+      set bottom $y
+      incr index
+    }
+    if { $index == [llength $registers] } {
+      break
+    }
+  }
+  if { $index < [llength $registers] } {
+    error "transmit registers: only $index of [llength $registers] placed in x $left to $right um"
+  }
+  puts $report [format "%d registers in x %.3f to %.3f um, y %.3f to %.3f um" [llength $registers] $left $right $bottom $top]
+}
+
+# FLOW_TRANSMIT_PLACE=1 turns this on; by default the placer places these registers freely.
+set transmit_low {}
+set transmit_high {}
+if { $::env(FLOW_TRANSMIT_PLACE) } {
+  lassign [core_box] core_left core_bottom core_right core_top
+  set slot0_box [[find_macro replay_0] getBBox]
+  set check_box [[find_macro replay_check] getBBox]
+  set transmit_top [expr { $core_bottom + [snap_down [expr { [um [$slot0_box yMin]] - $macro_halo - $core_bottom }] $row_height] }]
+  set transmit_low [transmit_registers 0 255]
+  set transmit_high [transmit_registers 256 511]
+  set report [open $build/reports/transmit_registers.txt w]
+  place_transmit_registers $transmit_low [um [$slot0_box xMin]] [expr { [um [$check_box xMin]] - $macro_halo }] $transmit_top $report
+  place_transmit_registers $transmit_high [expr { [um [$check_box xMax]] + $macro_halo }] [expr { $core_right - $transmit_east_gap }] $transmit_top $report
+  close $report
+  puts [exec cat $build/reports/transmit_registers.txt]
+}
+
 # GLOBAL PLACEMENT
 # A first placement without timing gives the locations for the chains and for the scan_en tree.
 global_placement -routability_driven -density 0.62 -pad_left 1 -pad_right 1
@@ -163,6 +269,11 @@ foreach { tie_cell tie_pin } {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # changes, and on an unbuffered scan_en (about 18,000 loads) it does not finish. Timing-driven
 # placement therefore starts again once the tree stands.
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# TRANSMIT REGISTERS RELEASED
+foreach inst [concat $transmit_low $transmit_high] {
+  $inst setPlacementStatus PLACED
+}
 
 # PLACEMENT REPAIR
 # The soft blockage has kept the logic out of the corridor. It goes now, because legalization

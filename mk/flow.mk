@@ -5,6 +5,8 @@ FLOW_THREADS ?= 8
 FLOW_RTL     ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC     ?= constraints/frq_func.sdc
 SCAN_TCL     ?= flow/scan.tcl
+# 1 places the transmit unit's flit registers under the replay macros by script (flow/place.tcl).
+FLOW_TRANSMIT_PLACE ?= 0
 
 # The platform sets its own list, so DFFHQx4 (which has no scan twin) is added here on make's command line.
 # The place stage reads the same list.
@@ -16,7 +18,7 @@ FLOW_REPORTS = $(FLOW_BUILD)/reports
 FLOW_ORFS    = $(FLOW_ABS)/orfs
 FLOW_RESULTS = $(FLOW_ORFS)/results/asap7/frq/base
 
-export FLOW_BUILD FLOW_THREADS SCAN_TCL FLOW_DONT_USE
+export FLOW_BUILD FLOW_THREADS SCAN_TCL FLOW_DONT_USE FLOW_TRANSMIT_PLACE
 export FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 export FLOW_SDC_FILE = $(abspath $(FLOW_SDC))
 
@@ -59,6 +61,7 @@ stage_inputs_pins      = $(FLOW_BUILD)/2_2_macros.odb flow/pins.tcl flow/frq_set
 stage_inputs_corridor  = $(FLOW_BUILD)/2_3_pins.odb flow/corridor.tcl flow/frq_setup.tcl
 stage_inputs_pdn       = $(FLOW_BUILD)/2_4_corridor.odb flow/pdn.tcl flow/frq_setup.tcl
 stage_inputs_place     = $(FLOW_BUILD)/2_5_pdn.odb flow/place.tcl flow/frq_setup.tcl $(FLOW_SDC) $(SCAN_TCL)
+stage_settings_place   = FLOW_TRANSMIT_PLACE=$(FLOW_TRANSMIT_PLACE)
 
 $(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/2_1_floorplan.log flow/floorplan.tcl
