@@ -34,6 +34,8 @@ run   description                        stage       WNS (ps)    TNS (ps)    hol
 22    k-d gate copies, groute chains     groute      -92.5       -347.3      0.0      \- [11]   \-      \-           12,742 um2
 23    rebuild, groute hold chains        final [12]  -167.8      -167.8      -24.2    0         21,562  75,944       12,533 um2
 24    run 23, two router passes, ECO     final [13]  -170.0      -377.6      -21.0    0         2,432   75,944       12,533 um2
+25    run 23, whole router, sign-off     final [14]  -171.7      -171.7      -16.6    0         1       75,944       12,533 um2
+26    transmit registers placed          groute[15]  \-          \-          \-       1         \-      \-           \-
 ====  =================================  ==========  ==========  ==========  =======  ========  ======  ===========  ================
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:
@@ -48,8 +50,9 @@ with its machine", "Run 15: the whole flow rebuilt to global route, and one rout
 at 60 um, global route", "Run 18: buffer chains to the macro clock pins", "Run 19: run 18 through
 two router passes, ECO, GDS and layout checks", "Run 20: ECO hold chains on run 16's routed
 database", "Run 21: clock gate copies cut at wide gaps", "Run 22: gate copies by k-d split, hold
-chains at global route" "Run 23: the whole flow rebuilt with hold chains at global route" and "Run 24: run 23's global
-route through two router passes".
+chains at global route" "Run 23: the whole flow rebuilt with hold chains at global route", "Run 24: run 23's global
+route through two router passes", "Run 25: run 23's global route through the whole router and
+sign-off" and "Run 26: transmit flit registers placed under the replay macros".
 Hold is the worst hold slack at FF in ps. [1] Run 07's detailed route was stopped at 80% of its
 first pass with 28,950 markers, so its last figures are those of global route. [2] Run 09 stopped
 detailed route after its first pass and skipped the ECO stage; its figures are the flow's own on the
@@ -77,3 +80,9 @@ the router's marker count after that pass.
 [13] Run 24's route is the router's database after its second pass, carried on as in run 16; its
 figures are the flow's own on the final SPEF after the flavour-swap ECO, and DRC is the router's
 marker count after that pass.
+[14] Run 25's route is the router's whole run of 64 passes on run 23's global route; its figures
+are the whole sign-off command's at SS (setup) and FF (hold) after the flavour-swap ECO, and DRC
+is the router's marker count at its end (sign-off's routing, DRC and LVS checks pass).
+[15] Run 26 placed the transmit flit registers by script (``FLOW_TRANSMIT_PLACE=1``); its first
+global route ended with overflow 1 after 30 extra iterations and stopped the stage, so it has no
+slack figures of its own; setup was met at placement.

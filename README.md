@@ -11,30 +11,29 @@ one flat level `frq`, with 9 SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture is the final database of run 24 (two passes of detailed route, flavour-swap ECO), one colour
+The picture is the final database of run 25 (the whole router, flavour-swap ECO), one colour
 for each unit: host input (orange), translation (red), window (pink), issue (yellow), tracker
 (violet), response (green), transmit and replay (light blue), receive (dark blue), mesh stages (grey,
 at the ends of the corridor), ring (black), SRAM macros (dark grey); light grey cells are clock,
 repair and hold buffers, which belong to no unit. `make picture` draws it from the final database.
 
 **Status: not signed off.** RTL freeze is declared (see the plan's "RTL freeze"), and the outline is
-fixed at 249.48 x 166.32 um (41,494 um2). Run 23 rebuilt every result from an empty build folder
-with the flow of commit 1f44c49 (`make flow-cts`, then global route, one router pass with
-`FLOW_DROUTE_ITERATIONS=0`, then `make signoff`), and the whole sign-off command ran on its final
-database: **SIGNOFF FAIL**, 22 checks pass; slack, clocks and record fail on items that are new in
-this run (setup -20.3 ps at TT at one endpoint, clk_link port skew 52.3 ps against 50 at SS, and
-figures that moved from the record), and routing, DRC, LVS and electrical are open on rows of
-`signoff/pending`, which now list the new items too. Hold chains at global route took hold from
-run 19's -49.2 ps at 1,990 endpoints to -24.2 ps at 215 (FF), and setup is lost on the paths
-between the replay macros and the replay flit registers (-167.8 ps at SS at one endpoint; see
-"Run 23: the whole flow rebuilt with hold chains at global route"). Its route is one router pass
-(21,562 markers, 1,276 LVS shorts). Run 24 took the same global route through two router passes
-(2,432 markers in 69 minutes on 12 threads), the ECO, fill and GDS, and ran the project's checks
-and the sign-off command's layout and deck groups on it: 86 LVS shorts, 8 DRC rules with 123
-markers, IR drop within 2% on both rails, and on the flow's own report setup -170.0 ps at 7
-endpoints and hold -21.0 ps at 13 (see "Run 24: run 23's global route through two router
-passes"). The timing rows below come from run 23's whole run, the clock and layout rows and the
-picture from run 24, both from the flow of commit 1f44c49.
+fixed at 249.48 x 166.32 um (41,494 um2). Run 25 took run 23's global route (the flow of commit
+1f44c49, built by `make` in stages from an empty build folder) through the router's default 64
+passes (2 h 23 min on 10 threads, one router marker left), the ECO, fill and GDS, and ran the whole
+sign-off command on it with `--record`: **SIGNOFF FAIL**, 22 checks pass. Routing, DRC (on the 85
+of 425 windows that the deck ran) and LVS find nothing, and they, the record and one clocks item
+failed only on pending rows that no longer had a miss under them; those rows are taken out, and
+the record was renewed in this run. Open are timing and slew: setup -171.7 ps at SS at one
+endpoint on the replay check SRAM's read into the replay flit registers, output setup -78.0 ps at
+6 `link_tx_flit` ports, hold -16.6 ps at FF at 113 endpoints (scan inputs behind the replay
+capture group), 217 pins over the slew limit at SS, and clock slew 132.9 ps at TT at 22 pins; the
+project's clock checks still miss insertion, skew outside the groups, port registers and five
+group landings (see "Run 25: run 23's global route through the whole router and sign-off"). The
+figures below come from run 25 unless a row says otherwise. Run 26 placed the transmit flit
+registers under the replay macros by script (`FLOW_TRANSMIT_PLACE=1`): setup met at placement,
+but the first global route overflowed beside the tracker macros, so the default stays the free
+placement (see "Run 26: transmit flit registers placed under the replay macros").
 
 Earlier runs: run 13 took the frozen RTL through two router passes, GDS and the whole sign-off
 command (SIGNOFF OPEN, no check failed, 2,736 markers; "Run 13: run 11 through two router passes,
@@ -47,49 +46,48 @@ through two router passes, ECO, GDS and layout checks"); its build folder was lo
 machine. Run 20 showed that hold buffers put into the routed database cost a router pass, and
 runs 21 and 22 judged clock gate copies by a k-d split (kept) and hold chains at global route.
 
-Against run 09, the first routed run, markers fell from 22,944 to 2,432 (run 24), LVS shorts from
-1,669 to 80 (run 19; 86 in run 24), slew misses from 1,001 to 230 pins at SS (run 23), and IR drop from 4.92% and
-13.41% to 1.94% and 1.66% (run 19).
+Against run 09, the first routed run, router markers fell from 22,944 to 1 (run 25), LVS shorts from
+1,669 to none (run 25), slew misses from 1,001 to 217 pins at SS (run 25), and IR drop from 4.92% and
+13.41% to 1.98% and 1.66% (run 25).
 
 ## Targets and results
 
-Figures name their run (see `runs/`). Timing is at SS for setup and FF for hold. Run 23 and run 13
-figures are from the whole `signoff run` on the routed design (run 23: one detailed-route pass and
-the flavour-swap ECO; run 13: two passes, no ECO) and from `make checks` on the final database with
-its extracted SPEF, unless a row says otherwise; TNS is the sum that the command's slack items
-give. Run 16 and run 19 figures are from `make checks` on that run's final database with its SPEF,
-from the sign-off command's layout and deck groups (`--only layout,decks`), or, for timing, from
-the flow's own report on the final SPEF; the whole command has run on neither.
+Figures name their run (see `runs/`). Timing is at SS for setup and FF for hold. Run 25 figures
+are from the whole `signoff run` on its routed design (the router's 64 passes and the flavour-swap
+ECO) and from `make checks` on its final database with the extracted SPEF, unless a row says
+otherwise; TNS is the sum that the command's slack items give. Run 23 had one router pass and
+run 13 two.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | requests accepted per 1000 cycles, workload and reads alone | at least 1000 | 1000 and 1000 | bench, commit ea9a51d |
 | request to header flit without contention | at most 7 cycles | 7 | bench latency run, commit ea9a51d |
-| bench runs, coverage | all pass, 90% lines and branches | all pass; 99.7% lines, 99.3% branches | sign-off function checks, commit ea9a51d; bench and coverage pass again in runs 09 and 23 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | commit ea9a51d; mutants pass again in runs 09 and 23 |
-| instances | about 48,000 | 51,089 at synthesis, 75,944 after routing (cells of the final database, fillers aside) | run 23 (run 13: 71,499) |
+| bench runs, coverage | all pass, 90% lines and branches | all pass; 99.7% lines, 99.3% branches | sign-off function checks, commit ea9a51d; bench and coverage pass again in runs 09, 23 and 25 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | commit ea9a51d; mutants pass again in runs 09, 23 and 25 (28 of 30, 19 of 20) |
+| instances | about 48,000 | 51,089 at synthesis, 75,944 after routing (cells of the final database, fillers aside) | run 25 (run 13: 71,499) |
 | write-window depth | 64 to 128 | 64 | run 01 |
 | utilization after the scan swap | 48% | 48.26% (core 236.52 x 157.68 um, die 249.48 x 166.32 um) | run 07 |
-| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the final netlist | runs 13, 16, 19, 23 and 24 |
-| logic checks (size, structure, equivalence, RTL match, crossings, gate-level bench) | pass | all pass on the final netlist | runs 13 and 23 |
-| clk_link setup, func | no negative slack | **-167.8 ps** at SS (1 endpoint: the replay check SRAM's read through SEC-DED into `replay_flit[478]`), **-20.3 ps** at TT (1); output setup **-77.6 ps** at SS (8 `link_tx_flit` outputs, TNS -235.3 ps); FF met | run 23 (run 19 after its ECO: met, flow's own report; run 13: -68.1 ps) |
-| clk_link hold, func | no negative slack | **-24.2 ps** at FF (215 endpoints, TNS -401.1 ps), **-3.3 ps** at TT (1); SS met | run 23 (run 19 after its ECO: -49.2 ps at 1,990 endpoints, flow's own report; run 13: -24.4 ps at 520) |
-| shift mode | no negative slack | hold **-24.2 ps** at FF (216 endpoints, TNS -405.4 ps), **-3.3 ps** at TT (1), met at SS; setup met at SS, TT and FF | run 23 |
-| clk_mesh setup and hold | no negative slack | met (flow's own report on the final SPEF, SS and FF) | run 23 |
-| slew | Liberty's and the SDC's 320 ps | **230 pins over at SS** (80 at TT, 64 at FF), worst 0.764 ns at an output buffer; 0.741 ns at TT at a wire buffer moved out of a replay channel | run 23 (run 13: 344 at SS) |
-| clk_link insertion, offsets included | at most 350 ps | **453.7 ps** (run 23: 458.8 ps, run 19: 468.5 ps, run 13: 450.4 ps) | run 24 |
-| clk_link skew outside the scheduled groups | at most 80 ps | **89.9 ps**, 317.2 to 407.1 ps (run 23: 94.9 ps, run 19: 121.2 ps, run 13: 108.7 ps) | run 24 |
-| clk_link port registers | within 25 ps of their mean | **49.7 ps** (run 23: 55.5 ps, run 19: 65.1 ps); sign-off's port skew **52.3 ps** against 50 at SS in run 23 | run 24 |
-| scheduled offsets | within 120 ps, each within 15 ps of schedule | all within 120 ps; translation_sram 14.3 ps from its target, **tracker_sram 16.7 ps, replay_sram 41.5 ps, the late groups 21.3 to 62.3 ps** (run 19: tracker_sram 13.5 ps, replay_sram 55.6 ps) | run 24 |
-| clk_mesh insertion and skew | at most 350 ps and 80 ps | 278.1 ps and 33.6 ps; port registers **22.5 ps** from their mean (limit 20; run 19: 20.6 ps) | run 24 |
-| hold buffers at FF | under 8% of cell area | 6.76% (11,914 cells, 847.1 um2; run 19: 4.01%) | runs 23 and 24 |
-| SLVT share | at most 28% of cells | 6.22% (run 23: 6.24%) | run 24 |
+| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the final netlist | runs 13, 16, 19, 23, 24 and 25 |
+| logic checks (size, structure, equivalence, RTL match, crossings, gate-level bench) | pass | all pass on the final netlist | runs 13, 23 and 25 |
+| clk_link setup, func | no negative slack | **-171.7 ps** at SS (1 endpoint: the replay check SRAM's read through SEC-DED into `replay_flit[478]`), **-24.4 ps** at TT (1); output setup **-78.0 ps** at SS (6 `link_tx_flit` outputs, TNS -210.4 ps); FF met | run 25 (run 23: -167.8 ps; run 13: -68.1 ps) |
+| clk_link hold, func | no negative slack | **-16.6 ps** at FF (113 endpoints, TNS -206.7 ps); TT and SS met | run 25 (run 23: -24.2 ps at 215; run 13: -24.4 ps at 520) |
+| shift mode | no negative slack | hold **-16.6 ps** at FF (114 endpoints, TNS -211.3 ps), met at TT and SS; setup met at SS, TT and FF | run 25 |
+| clk_mesh setup and hold | no negative slack | met | run 25 |
+| slew | Liberty's and the SDC's 320 ps | **217 pins over at SS** (79 at TT, 60 at FF), worst 0.776 ns at an output buffer; 0.741 ns at TT at a wire buffer moved out of a replay channel | run 25 (run 23: 230; run 13: 344 at SS) |
+| clk_link insertion, offsets included | at most 350 ps | **451.0 ps** (run 24: 453.7 ps, run 13: 450.4 ps) | run 25 |
+| clk_link skew outside the scheduled groups | at most 80 ps | **90.6 ps**, 317.2 to 407.9 ps (run 24: 89.9 ps, run 19: 121.2 ps) | run 25 |
+| clk_link port registers | within 25 ps of their mean | **50.3 ps** (run 24: 49.7 ps); sign-off's port skew at SS passes (run 23: 52.3 ps against 50) | run 25 |
+| scheduled offsets | within 120 ps, each within 15 ps of schedule | all within 120 ps; translation_sram 15.0 ps from its target, **tracker_sram 16.5 ps, replay_sram 41.6 ps, the late groups 20.4 to 62.9 ps** | run 25 |
+| clk_mesh insertion and skew | at most 350 ps and 80 ps | 278.5 ps and 33.6 ps; port registers **22.6 ps** from their mean (limit 20) | run 25 |
+| hold buffers at FF | under 8% of cell area | 6.76% (11,914 cells, 847.1 um2) | runs 23, 24 and 25 |
+| SLVT share | at most 28% of cells | 6.21% | run 25 |
 | global route overflow | 0 | 0 | run 23 |
-| detailed route, router's checker | no marker | **2,432 markers** after two passes (21,562 after the first); sign-off's checker fails 34 of 37 rule and layer items (1,831 violations) | run 24 (run 19: 2,525; run 23's whole run, one pass: 41 of 44 items fail) |
-| DRC | clean | **8 rules**, 123 markers on the 85 of 425 windows checked (run 19: 10 rules, 130) | run 24 |
-| LVS | clean | **86 shorts** (run 19: 80; run 23, one pass: 1,276); opens, ports, wells and the GDS's wires pass | run 24 |
-| static IR drop per rail | within 2% | VDD 1.98% (13.9 mV), VSS 1.66% (11.6 mV) (run 19: about 1.94% and 1.66%; run 13: 3.06% and 2.77%) | runs 23 and 24, sign-off's ir check |
-| power | figure only | 126.25 mW (the sign-off command's figure) | run 23 |
+| clock slew | at most 60 ps | **132.9 ps** at TT at 22 of 17,035 clock pins | run 25 (run 23: 137.9 ps at 19) |
+| detailed route, router's checker | no marker | **1 marker** after 64 passes (M5 spacing between `clk_link` and `clk_mesh` at their ports on the south edge); sign-off's routing check passes | run 25 (run 24, two passes: 2,432) |
+| DRC | clean | no marker on the 85 of 425 windows that the deck ran (outside the 15 rules that stock blocks break too); the other windows were not checked | run 25 (run 24, two passes: 8 rules, 123 markers) |
+| LVS | clean | pass: no short, open or port error (the command traces the GDS's metal to the cells' pins; ASAP7 has no LVS deck) | run 25 (run 24: 86 shorts) |
+| static IR drop per rail | within 2% | VDD 1.98% (13.9 mV), VSS 1.66% (11.6 mV) | run 25, sign-off's ir check |
+| power | figure only | 126.18 mW (the sign-off command's figure) | run 25 |
 
 The clock trees are built from SLVT buffers with a wide buffer at each clock pin, and every clock gate
 with more than 20 sinks is split into copies at the leaves. The balanced clk_link tree still has a
@@ -102,28 +100,28 @@ the core sets the latency, and the target stays open with its best figure.
 
 ## Open items
 
-- Setup (run 23, whole sign-off): -167.8 ps at SS and -20.3 ps at TT at one endpoint, the replay
-  check SRAM's read through SEC-DED into `replay_flit[478]`, and -77.6 ps at 8 `link_tx_flit`
+- Setup (run 25, whole sign-off): -171.7 ps at SS and -24.4 ps at TT at one endpoint, the replay
+  check SRAM's read through SEC-DED into `replay_flit[478]`, and -78.0 ps at 6 `link_tx_flit`
   outputs. The placer puts the 512 replay flit registers at a median of x = 100.9, y = 76.4 um,
   west of the corridor, 150 um from their ports at the east edge and 50 to 130 um from the replay
   macros; global route's repair puts wire buffers into the replay channels, which hold no rows,
   legalization moves them up to 54 um out, and a net across the macro block then carries 71 fF
-  (349.5 ps). A placement region that keeps the flit registers east of the corridor is the change
-  that this points to; it has not been made.
-- One run did not fit a working session on the machine of runs 13 to 19: about 80 minutes to the
-  repair stage, 50 for global route, four hours or more for the router and 110 minutes for the whole
-  sign-off command. On run 23's machine synthesis to the repair stage took 18 minutes, global route
-  38, the router's first pass 25.5 on 13 threads, and the whole command 45 on 8 jobs. Run 16's router took 84 minutes for its first pass and 146 for its second on 12 threads
-  (3 h 50 min in all, 2,590 markers left), and the third would not have ended in the session;
-  run 19's took 87 and 146 minutes (2,525 markers left).
-  The route has to get cheaper before a signed-off result can come out of one session. Run 15's
-  first router pass, on a global route that leaves more of M2 to M4 free, gave 23,317 markers in
-  73 minutes (run 13: 24,602 in 56), so the lower layers' global capacity is not the lever. The
-  first pass's markers gather at the die's south edge under the mesh corridor and under the replay
-  check macro, and name the scan-enable leaves more than any other nets (4,478 times); neither
-  has been acted on.
-- Hold (run 23, whole sign-off): -24.2 ps at FF at 215 endpoints in func mode and 216 in shift
-  mode, and -3.3 ps at TT at one; the worst is the scan input of a late-clocked replay flit
+  (349.2 ps). Run 26 tried two ways of keeping the flit registers under the replay macros:
+  placement regions (the placer counted the corridor's blockage against each region, and with the
+  corridor as a region the placed wire length doubled) and registers fixed by script through
+  global placement (`FLOW_TRANSMIT_PLACE=1`), which met setup at placement but overflowed the
+  first global route beside the tracker macros, where the payload from the packer crosses to the
+  east. Placing the registers where that crossing runs north of the tracker macros, or moving
+  those macros, has not been tried.
+- Run time: on run 25's machine synthesis to the repair stage takes 18 minutes, global route 38
+  (8 threads), the router 2 h 23 min for its 64 passes on 10 threads (32, 51, 27 and 14 minutes
+  for the first four passes, 17 for the rest together; peak 34.3 GB), and the whole sign-off
+  command 47 minutes on 10 jobs. A whole run from an empty folder therefore fits a working session
+  on this machine, but one has not been run with `make signoff` in one go (see below). The first
+  pass's markers gather at the die's south edge under the mesh corridor and under the replay check
+  macro, and name the scan-enable leaves more than any other nets; neither has been acted on.
+- Hold (run 25, whole sign-off): -16.6 ps at FF at 113 endpoints in func mode and 114 in shift
+  mode, met at TT and SS (run 23, one router pass: -24.2 ps at 215); the worst is the scan input of a late-clocked replay flit
   register behind a `link_tx_flit` register, where the scan stitch crosses a scheduled group. Run 19 (flow's own
   report on the final SPEF): -49.2 ps at FF at 1,990 endpoints after the flavour-swap ECO, TNS
   -13,695.9 ps (run 16: -55.7 ps at 956). The worst are the packer's data
@@ -154,16 +152,13 @@ the core sets the latency, and the target stays open with its best figure.
   Turning the replay macros so that their pins come to the channels' south ends is a floorplan
   change that has not been made.
 
-- Detailed route is not clean. Run 13's router took 56 minutes for its first pass (24,602 markers)
-  and 96 minutes for its second (2,736 markers, 89% fewer), on 14 threads with up to 35 GB; the run
-  stopped there so that sign-off could end in the working session. Most markers left are M2
-  end-of-line keep-outs and rechecks in the pin-access rows. A route cannot be resumed cheaply: on a
-  database that holds wires the router's first three passes are incremental, and each still costs
-  about a full pass (10% of the die in 38 minutes on 4 threads with nothing to draw), so the whole
-  route has to run in one session. Run 10 ruled out cell density as the cause of the slow first
-  pass, and run 12 showed that SDFHx2 scan flops (D and SI on M1) cost global route 6% more wire,
-  so the flow keeps SDFHx1 (see "Run 11: stronger grid, closed corridor, SDFHx2 scan flops").
-  Runs 16 and 19 were stopped after their second pass too (2,590 and 2,525 markers).
+- Detailed route (run 25): the router's 64 passes leave one marker, an M5 spacing between the
+  `clk_link` and `clk_mesh` nets at their ports on the south edge (x = 146.86 um), which
+  sign-off's routing check does not report; moving one of the two clock ports is a pin placement
+  change that has not been made. Runs 13, 16, 19 and 24 had stopped after the second pass (2,432
+  to 2,736 markers). A route cannot be resumed cheaply: on a database that holds wires the
+  router's first three passes are incremental and each still costs about a full pass, so the
+  whole route runs in one session.
 - The ECO stage (`flow/eco.tcl`) cleared setup (+1.2 ps, from -68.1 ps) and hold (+2.0 ps with
   1,260 buffers, from -24.4 ps at 751 endpoints) and 149 slew misses on run 13's extracted
   parasitics, but its incremental route of the 2,757 nets that it touched visits every window of the
@@ -226,15 +221,16 @@ the core sets the latency, and the target stays open with its best figure.
 - Three mutants of the default draw survive (2 of 30, 1 of 20, within the bars): a window index bit
   that depth 64 never uses, a tracker read enable that only costs power, and the ring node's
   read-data copy, which always equals its source.
-- The whole sign-off run takes 100 to 105 minutes (run 09 on 6 jobs, run 13 on 10), most of it in
-  the timing audits of the shift mode at SS.
+- The whole sign-off run took 47 minutes on 10 jobs in run 25 (100 to 105 minutes in runs 09 and 13
+  on the machine before), most of it in the timing audits of the shift mode at SS.
 - `make signoff` with the default router iterations has not been run from a clean checkout in one
-  go. Run 23 rebuilt an empty build folder with `make` in stages (to the repair stage, global
-  route, one router pass, then `make signoff` with `FLOW_DROUTE_ITERATIONS=0`), with the flow's
-  global-route stage changed twice between its tries. The default 64 router passes would not end in a session.
-- The hand-off views (`make views`) were built once from run 13's final database (Liberty at the
-  slow and fast corners, each in a session of its own, and an abstract LEF); they come from a dirty
-  layout and have not been read by any consumer.
+  go. Run 25's result was built by `make` in stages: run 23 rebuilt an empty build folder to global
+  route (with the global-route stage changed twice between its tries), the router ran the route
+  stage's script with the default 64 passes in a folder of its own, and the routed database was
+  carried into run 23's folder for `make flow-final views` and the sign-off command.
+- The hand-off views (`make views`) were last built from run 25's final database (Liberty at the
+  slow and fast corners, each in a session of its own, and an abstract LEF); they carry its timing
+  misses and have not been read by any consumer.
 
 ## Building and testing
 
