@@ -77,7 +77,10 @@ on the 85 of 425 windows that it ran (outside the 15 rules that stock blocks bre
 no short, open or port error (ASAP7 has no LVS deck: the command traces the GDS's metal to the
 cells' pins). clk_link's port skew at SS now passes. The record was renewed by ``--record`` in
 this run (18 figures written to ``runs/signoff.csv``, not compared). Those rows were taken out of
-``signoff/pending``. What is left:
+``signoff/pending``, and a run of those checks on the same database with the new rows and the
+renewed record passed all four (``signoff run signoff/frq.toml --only lvs,routing,drc,record -j 6
+--out build/signoff-r25check``: lvs 7 of 7, routing 5 of 5, drc 3 of 3, record 2 of 2; the
+clocks group was not run again). What is left:
 
 =========================  ===========================  ===========================  ====================
 mode, corner               setup                        hold                         run 23 (one pass)
