@@ -23,8 +23,8 @@ fixed at 249.48 x 166.32 um (41,494 um2). Run 25 took run 23's global route (the
 passes (2 h 23 min on 10 threads, one router marker left), the ECO, fill and GDS, and ran the whole
 sign-off command on it with `--record`: **SIGNOFF FAIL**, 22 checks pass. Routing, DRC (on the 85
 of 425 windows that the deck ran) and LVS find nothing, and they, the record and one clocks item
-failed only on pending rows that no longer had a miss under them; those rows are taken out, and
-the record was renewed in this run. Open are timing and slew: setup -171.7 ps at SS at one
+failed only on pending rows that no longer had a miss under them; those rows are taken out (a
+run of those four checks then passed on the same database), and the record was renewed in this run. Open are timing and slew: setup -171.7 ps at SS at one
 endpoint on the replay check SRAM's read into the replay flit registers, output setup -78.0 ps at
 6 `link_tx_flit` ports, hold -16.6 ps at FF at 113 endpoints (scan inputs behind the replay
 capture group), 217 pins over the slew limit at SS, and clock slew 132.9 ps at TT at 22 pins; the
