@@ -29,11 +29,14 @@ bench:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off on the routed design, then the project's own checks
+# Whole sign-off on the routed design, then the project's own checks. Each runs whatever the one
+# before it found, and the target fails if any of them failed.
 signoff: flow-final views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
-	$(MAKE) checks xcheck
-	python3 scripts/scan_shift_sim.py $(FLOW_BUILD)/6_final.v $(FLOW_REPORTS)/scan_chains.txt --out build/scan_shift
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k checks xcheck || status=1; \
+	python3 scripts/scan_shift_sim.py $(FLOW_BUILD)/6_final.v $(FLOW_REPORTS)/scan_chains.txt --out build/scan_shift || status=1; \
+	exit $$status
 
 # FOUR-STATE CHECK
 .PHONY: xcheck xcheck-case

@@ -9,6 +9,9 @@ lassign [corridor_span] corridor_left corridor_right
 
 # PIN GROUPS
 # edge and span along it in um, then the port name patterns
+# The two clock ports have groups of their own, 3 um apart: placed one track apart in one group
+# (run 25), their root wires, which carry the tree's double-spacing rule, kept the router's last
+# marker (M5 spacing between clk_link and clk_mesh at the south edge) through all 64 passes.
 set pin_groups [list \
   left   [expr { 0.58 * $die_height }] [expr { 0.96 * $die_height }] {host_req_*} \
   left   [expr { 0.44 * $die_height }] [expr { 0.56 * $die_height }] {walk_*} \
@@ -17,7 +20,9 @@ set pin_groups [list \
   right  [expr { 0.44 * $die_height }] [expr { 0.56 * $die_height }] {link_ack_* link_replay_*} \
   right  [expr { 0.04 * $die_height }] [expr { 0.42 * $die_height }] {link_rx_*} \
   bottom [expr { $corridor_left + 2 }] [expr { $corridor_right - 2 }] {mesh_in_*} \
-  bottom [expr { $corridor_right + 2 }] [expr { $corridor_right + 10 }] {clk_link clk_mesh rst_link_n rst_mesh_n} \
+  bottom [expr { $corridor_right + 2 }] [expr { $corridor_right + 4 }] {clk_link} \
+  bottom [expr { $corridor_right + 7 }] [expr { $corridor_right + 9 }] {clk_mesh} \
+  bottom [expr { $corridor_right + 12 }] [expr { $corridor_right + 16 }] {rst_link_n rst_mesh_n} \
   top    [expr { $corridor_left + 2 }] [expr { $corridor_right - 2 }] {mesh_out_*} \
   top    4.32 [expr { 0.12 * $die_width }] {ring_* clk_ring rst_ring_n} \
   top    [expr { 0.88 * $die_width }] [expr { $die_width - 4.32 }] {test_mode scan_en scan_in* scan_out*} \
