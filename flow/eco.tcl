@@ -5,8 +5,6 @@ read_db $build/5_2_droute.odb
 set block [ord::get_db_block]
 read_corners {slow fast}
 set_estimate_rc
-set ::clock_tree_built 1
-read_constraints
 
 # ROUTED PARASITICS
 # The platform has one set of extraction rules, which serves both corners.
@@ -16,6 +14,16 @@ write_spef $build/reports/eco_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/reports/eco_before.spef
 }
+
+# CONSTRAINTS
+# Read after the parasitics: the port budgets take as reference the register nearest the mean
+# clock arrival when the SDC is read. Read before them (run 25), the choice was made on estimates,
+# and this stage's fast corner found 13 hold misses where sign-off found 113 (100 of them
+# mesh_in_data into the mesh stage-1 registers, whose gated clock comes about 35 ps after the
+# reference that sign-off takes); read after, a scratch session on run 25's final database and
+# SPEF found 116.
+set ::clock_tree_built 1
+read_constraints
 report_slack_table $build/reports/eco_before.txt {slow fast}
 tee -file $build/reports/eco_before_paths.txt {report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1}
 tee -file $build/reports/eco_before_paths.txt -append {report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1}

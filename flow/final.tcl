@@ -40,12 +40,14 @@ write_spef $build/6_final.spef
 
 # TIMING ON THE FINAL PARASITICS
 # Setup at the slow corner and hold at the fast one, func mode, as the flow's last figures.
+# The constraints follow the parasitics, so that the port budgets' reference registers are chosen
+# on the extracted wires, as in sign-off (flow/eco.tcl).
 read_corners {slow fast}
-set ::clock_tree_built 1
-read_constraints
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
+set ::clock_tree_built 1
+read_constraints
 report_slack_table $build/reports/final_slack.txt {slow fast}
 tee -file $build/reports/final_paths.txt {report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1}
 tee -file $build/reports/final_paths.txt -append {report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1}
