@@ -153,9 +153,24 @@ proc place_transmit_registers { registers left right top report } {
 }
 
 # FLOW_TRANSMIT_PLACE=1 turns this on; by default the placer places these registers freely.
+# FLOW_TRANSMIT_PLACE=2 places them in the corridor instead, bits 0 to 255 from y = 100 um down
+# and bits 256 to 511 below them, so that the packer's payload crosses to them north of the
+# tracker macros (top edge at y = 74.6 um), where run 26's registers under the replay macros drew
+# it south of that edge and overflowed the first global route; they stand 20 to 60 um from the
+# mouths of the replay channels and 100 um from their ports.
 set transmit_low {}
 set transmit_high {}
-if { $::env(FLOW_TRANSMIT_PLACE) } {
+set transmit_corridor_top 100.0
+if { $::env(FLOW_TRANSMIT_PLACE) == 2 } {
+  lassign [corridor_span] corridor_left corridor_right
+  set transmit_low [transmit_registers 0 255]
+  set transmit_high [transmit_registers 256 511]
+  set report [open $build/reports/transmit_registers.txt w]
+  place_transmit_registers [concat $transmit_low $transmit_high] [expr { $corridor_left + 1.0 }] \
+    [expr { $corridor_right - 1.0 }] $transmit_corridor_top $report
+  close $report
+  puts [exec cat $build/reports/transmit_registers.txt]
+} elseif { $::env(FLOW_TRANSMIT_PLACE) } {
   lassign [core_box] core_left core_bottom core_right core_top
   set slot0_box [[find_macro replay_0] getBBox]
   set check_box [[find_macro replay_check] getBBox]
