@@ -36,6 +36,9 @@ run   description                        stage       WNS (ps)    TNS (ps)    hol
 24    run 23, two router passes, ECO     final [13]  -170.0      -377.6      -21.0    0         2,432   75,944       12,533 um2
 25    run 23, whole router, sign-off     final [14]  -171.7      -171.7      -16.6    0         1       75,944       12,533 um2
 26    transmit registers placed          groute[15]  \-          \-          \-       1         \-      \-           \-
+27    make signoff in one go             final [16]  -158.5      -366.6      -14.3    0         0       79,696       12,869 um2
+28    run 25, ECO after parasitics       final [17]  -171.7      -171.7      -16.6    0         1       75,944       12,533 um2
+29    transmit registers in corridor     place [18]  -21.8       -21.8       \-       \-        \-      \-           \-
 ====  =================================  ==========  ==========  ==========  =======  ========  ======  ===========  ================
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:
@@ -52,7 +55,9 @@ two router passes, ECO, GDS and layout checks", "Run 20: ECO hold chains on run 
 database", "Run 21: clock gate copies cut at wide gaps", "Run 22: gate copies by k-d split, hold
 chains at global route" "Run 23: the whole flow rebuilt with hold chains at global route", "Run 24: run 23's global
 route through two router passes", "Run 25: run 23's global route through the whole router and
-sign-off" and "Run 26: transmit flit registers placed under the replay macros".
+sign-off", "Run 26: transmit flit registers placed under the replay macros", "Run 27: make signoff
+from a clean checkout in one go", "Run 28: the ECO stage with its constraints read after the
+parasitics" and "Run 29: transmit flit registers placed in the corridor".
 Hold is the worst hold slack at FF in ps. [1] Run 07's detailed route was stopped at 80% of its
 first pass with 28,950 markers, so its last figures are those of global route. [2] Run 09 stopped
 detailed route after its first pass and skipped the ECO stage; its figures are the flow's own on the
@@ -86,3 +91,13 @@ is the router's marker count at its end (sign-off's routing, DRC and LVS checks 
 [15] Run 26 placed the transmit flit registers by script (``FLOW_TRANSMIT_PLACE=1``); its first
 global route ended with overflow 1 after 30 extra iterations and stopped the stage, so it has no
 slack figures of its own; setup was met at placement.
+[16] Run 27 is ``make signoff`` from an empty build folder at commit 1e49d4a (10 threads), the
+router's whole run ending with no marker; its figures are the whole sign-off command's at SS
+(setup, which inside the block is met: the figures are those of the ``link_tx_flit`` outputs) and
+FF (hold), and DRC is the router's marker count at its end.
+[17] Run 28 ran the ECO stage of commit 35f6eca (constraints read after the parasitics) on run 25's
+routed database, then the final stage and the sign-off command's slack and electrical checks; DRC
+is run 25's router count, since no wire changed.
+[18] Run 29 placed the transmit flit registers in the corridor (``FLOW_TRANSMIT_PLACE=2``); its
+figures are the placement stage's, and its first global route had not ended after 2 h 3 min and
+was stopped.

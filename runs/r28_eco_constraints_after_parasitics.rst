@@ -17,7 +17,7 @@ flit register's scan input). Run 25's record and README named the scan inputs al
 is read again here from sign-off's FF facts.
 
 The constraints set the port budgets against the register whose clock arrives nearest the mean
-(``at_mean_arrival`` of the command's SDC helper), and that register is chosen when the SDC is
+(``at_mean_arrival``, from the SDC procedures that the sign-off command provides), and that register is chosen when the SDC is
 read. The ECO stage read its constraints before it extracted the routed wires, so the choice was
 made on estimated wires. Scratch sessions on run 25's final database and SPEF, with the flow's
 corner libraries, gave:

@@ -4,16 +4,16 @@ frq,bench_req_latency_cycles,7
 frq,bench_req_per_kcycle,1000
 frq,bench_steady_end_ns,5709
 frq,bench_steady_start_ns,1709
-frq,cell_area_um2,12533.2
+frq,cell_area_um2,12869.1
 frq,core_area_um2,37294.5
 frq,die_area_um2,41493.5
 frq,excepted_endpoints,17278
 frq,exceptions,16
-frq,hold_slack_ns,-0.016594
+frq,hold_slack_ns,-0.018179
 frq,max_delays_ns,1.8333
 frq,period_ns,1
 frq,power_mw,126.185
-frq,setup_slack_ns,-0.171659
+frq,setup_slack_ns,-0.158538
 frq,synth_cells,51089
 frq,timed_endpoints,92898
 frq,wire_length_um,1.03885e+06

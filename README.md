@@ -11,29 +11,32 @@ one flat level `frq`, with 9 SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture is the final database of run 25 (the whole router, flavour-swap ECO), one colour
+The picture is the final database of run 27 (`make signoff` from a clean checkout), one colour
 for each unit: host input (orange), translation (red), window (pink), issue (yellow), tracker
 (violet), response (green), transmit and replay (light blue), receive (dark blue), mesh stages (grey,
 at the ends of the corridor), ring (black), SRAM macros (dark grey); light grey cells are clock,
 repair and hold buffers, which belong to no unit. `make picture` draws it from the final database.
 
 **Status: not signed off.** RTL freeze is declared (see the plan's "RTL freeze"), and the outline is
-fixed at 249.48 x 166.32 um (41,494 um2). Run 25 took run 23's global route (the flow of commit
-1f44c49, built by `make` in stages from an empty build folder) through the router's default 64
-passes (2 h 23 min on 10 threads, one router marker left), the ECO, fill and GDS, and ran the whole
-sign-off command on it with `--record`: **SIGNOFF FAIL**, 22 checks pass. Routing, DRC (on the 85
-of 425 windows that the deck ran) and LVS find nothing, and they, the record and one clocks item
-failed only on pending rows that no longer had a miss under them; those rows are taken out (a
-run of those four checks then passed on the same database), and the record was renewed in this run. Open are timing and slew: setup -171.7 ps at SS at one
-endpoint on the replay check SRAM's read into the replay flit registers, output setup -78.0 ps at
-6 `link_tx_flit` ports, hold -16.6 ps at FF at 113 endpoints (scan inputs behind the replay
-capture group), 217 pins over the slew limit at SS, and clock slew 132.9 ps at TT at 22 pins; the
-project's clock checks still miss insertion, skew outside the groups, port registers and five
-group landings (see "Run 25: run 23's global route through the whole router and sign-off"). The
-figures below come from run 25 unless a row says otherwise. Run 26 placed the transmit flit
-registers under the replay macros by script (`FLOW_TRANSMIT_PLACE=1`): setup met at placement,
-but the first global route overflowed beside the tracker macros, so the default stays the free
-placement (see "Run 26: transmit flit registers placed under the replay macros").
+fixed at 249.48 x 166.32 um (41,494 um2). The figures below come from run 27 unless a row says
+otherwise: `make signoff FLOW_THREADS=10 SIGNOFF_THREADS=10` in a clean clone of commit 1e49d4a
+with an empty build folder, which built everything from the RTL to GDS, ran the whole sign-off
+command and the project's checks in one go (03:21 to 07:55, 4 h 33 min on this machine; the router 2 h 19 min,
+ending with no marker). The sign-off command said **SIGNOFF FAIL**, 24 checks pass, failed:
+slack and record, open: clocks and electrical. Routing, DRC (no marker on the 85 of 425 windows
+that the deck ran) and LVS pass, and setup inside the block is met at every corner. What fails:
+the `link_tx_flit` outputs (-158.5 ps at SS at 6 ports, -69.5 ps at TT and -15.1 ps at FF at
+one, whose ports lie behind the replay macros), hold at FF (-14.3 ps at 74 endpoints in func mode,
+-18.2 ps at 76 in shift mode, mesh inputs and scan inputs), 203 pins over the slew limit at SS,
+clock slew 93.5 ps at TT at 13 pins, and the record (cell area 12,869 um2 against run 25's 12,533,
+over its 2%). The setup rows of the pending list had nothing left under them and were taken out,
+the output row now covers every corner, and the record was renewed from run 27 by a run of the
+placement, slack, electrical and record checks with `--record` (see "Run 27: make signoff from a
+clean checkout in one go"). The project's checks miss clk_link insertion, skew outside the groups,
+port registers, all six group landings, and hold-buffer area (8.08% against under 8%).
+Later commits change the ECO stage's order of reading (run 28: on run 25's route it took
+sign-off's FF hold misses from 113 to 46) and add a placement option that is off by default;
+no whole run has been made with them.
 
 Earlier runs: run 13 took the frozen RTL through two router passes, GDS and the whole sign-off
 command (SIGNOFF OPEN, no check failed, 2,736 markers; "Run 13: run 11 through two router passes,
@@ -46,48 +49,52 @@ through two router passes, ECO, GDS and layout checks"); its build folder was lo
 machine. Run 20 showed that hold buffers put into the routed database cost a router pass, and
 runs 21 and 22 judged clock gate copies by a k-d split (kept) and hold chains at global route.
 
-Against run 09, the first routed run, router markers fell from 22,944 to 1 (run 25), LVS shorts from
-1,669 to none (run 25), slew misses from 1,001 to 217 pins at SS (run 25), and IR drop from 4.92% and
-13.41% to 1.98% and 1.66% (run 25).
+Runs 25 and 26: run 25 took run 23's global route through the router's 64 passes (one marker
+left) and the whole sign-off command (setup -171.7 ps on the replay check macro's read, outputs
+-78.0 ps, hold -16.6 ps at 113 endpoints), and run 26 placed the transmit flit registers under the
+replay macros, which overflowed the first global route.
+
+Against run 09, the first routed run, router markers fell from 22,944 to none (run 27), LVS shorts
+from 1,669 to none (runs 25 and 27), slew misses from 1,001 to 203 pins at SS (run 27), and IR drop
+from 4.92% and 13.41% to 1.97% and 1.66% (run 27).
 
 ## Targets and results
 
-Figures name their run (see `runs/`). Timing is at SS for setup and FF for hold. Run 25 figures
-are from the whole `signoff run` on its routed design (the router's 64 passes and the flavour-swap
-ECO) and from `make checks` on its final database with the extracted SPEF, unless a row says
-otherwise; TNS is the sum that the command's slack items give. Run 23 had one router pass and
-run 13 two.
+Figures name their run (see `runs/`). Timing is at SS for setup and FF for hold. Run 27 figures
+are from the whole `signoff run` of `make signoff` at commit 1e49d4a (the router's whole run and
+the flavour-swap ECO) and from `make checks` on its final database with the extracted SPEF, unless
+a row says otherwise; TNS is the sum that the command's slack items give.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | requests accepted per 1000 cycles, workload and reads alone | at least 1000 | 1000 and 1000 | bench, commit ea9a51d |
 | request to header flit without contention | at most 7 cycles | 7 | bench latency run, commit ea9a51d |
-| bench runs, coverage | all pass, 90% lines and branches | all pass; 99.7% lines, 99.3% branches | sign-off function checks, commit ea9a51d; bench and coverage pass again in runs 09, 23 and 25 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | commit ea9a51d; mutants pass again in runs 09, 23 and 25 (28 of 30, 19 of 20) |
-| instances | about 48,000 | 51,089 at synthesis, 75,944 after routing (cells of the final database, fillers aside) | run 25 (run 13: 71,499) |
+| bench runs, coverage | all pass, 90% lines and branches | all pass; 99.7% lines, 99.3% branches | sign-off function checks, commit ea9a51d; bench and coverage pass again in runs 09, 23, 25 and 27 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | commit ea9a51d; mutants pass again in runs 09, 23, 25 and 27 (28 of 30, 19 of 20) |
+| instances | about 48,000 | 51,089 at synthesis, 79,696 after routing (cells of the final database, fillers aside) | run 27 (run 25: 75,944) |
 | write-window depth | 64 to 128 | 64 | run 01 |
 | utilization after the scan swap | 48% | 48.26% (core 236.52 x 157.68 um, die 249.48 x 166.32 um) | run 07 |
-| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the final netlist | runs 13, 16, 19, 23, 24 and 25 |
-| logic checks (size, structure, equivalence, RTL match, crossings, gate-level bench) | pass | all pass on the final netlist | runs 13, 23 and 25 |
-| clk_link setup, func | no negative slack | **-171.7 ps** at SS (1 endpoint: the replay check SRAM's read through SEC-DED into `replay_flit[478]`), **-24.4 ps** at TT (1); output setup **-78.0 ps** at SS (6 `link_tx_flit` outputs, TNS -210.4 ps); FF met | run 25 (run 23: -167.8 ps; run 13: -68.1 ps) |
-| clk_link hold, func | no negative slack | **-16.6 ps** at FF (113 endpoints, TNS -206.7 ps); TT and SS met | run 25 (run 23: -24.2 ps at 215; run 13: -24.4 ps at 520) |
-| shift mode | no negative slack | hold **-16.6 ps** at FF (114 endpoints, TNS -211.3 ps), met at TT and SS; setup met at SS, TT and FF | run 25 |
-| clk_mesh setup and hold | no negative slack | met | run 25 |
-| slew | Liberty's and the SDC's 320 ps | **217 pins over at SS** (79 at TT, 60 at FF), worst 0.776 ns at an output buffer; 0.741 ns at TT at a wire buffer moved out of a replay channel | run 25 (run 23: 230; run 13: 344 at SS) |
-| clk_link insertion, offsets included | at most 350 ps | **451.0 ps** (run 24: 453.7 ps, run 13: 450.4 ps) | run 25 |
-| clk_link skew outside the scheduled groups | at most 80 ps | **90.6 ps**, 317.2 to 407.9 ps (run 24: 89.9 ps, run 19: 121.2 ps) | run 25 |
-| clk_link port registers | within 25 ps of their mean | **50.3 ps** (run 24: 49.7 ps); sign-off's port skew at SS passes (run 23: 52.3 ps against 50) | run 25 |
-| scheduled offsets | within 120 ps, each within 15 ps of schedule | all within 120 ps; translation_sram 15.0 ps from its target, **tracker_sram 16.5 ps, replay_sram 41.6 ps, the late groups 20.4 to 62.9 ps** | run 25 |
-| clk_mesh insertion and skew | at most 350 ps and 80 ps | 278.5 ps and 33.6 ps; port registers **22.6 ps** from their mean (limit 20) | run 25 |
-| hold buffers at FF | under 8% of cell area | 6.76% (11,914 cells, 847.1 um2) | runs 23, 24 and 25 |
-| SLVT share | at most 28% of cells | 6.21% | run 25 |
-| global route overflow | 0 | 0 | run 23 |
-| clock slew | at most 60 ps | **132.9 ps** at TT at 22 of 17,035 clock pins | run 25 (run 23: 137.9 ps at 19) |
-| detailed route, router's checker | no marker | **1 marker** after 64 passes (M5 spacing between `clk_link` and `clk_mesh` at their ports on the south edge); sign-off's routing check passes | run 25 (run 24, two passes: 2,432) |
-| DRC | clean | no marker on the 85 of 425 windows that the deck ran (outside the 15 rules that stock blocks break too); the other windows were not checked | run 25 (run 24, two passes: 8 rules, 123 markers) |
-| LVS | clean | pass: no short, open or port error (the command traces the GDS's metal to the cells' pins; ASAP7 has no LVS deck) | run 25 (run 24: 86 shorts) |
-| static IR drop per rail | within 2% | VDD 1.98% (13.9 mV), VSS 1.66% (11.6 mV) | run 25, sign-off's ir check |
-| power | figure only | 126.18 mW (the sign-off command's figure) | run 25 |
+| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the final netlist | run 27 (runs 13 to 25: pass) |
+| logic checks (size, structure, equivalence, RTL match, crossings, gate-level bench) | pass | all pass on the final netlist | runs 13, 23, 25 and 27 |
+| clk_link setup, func | no negative slack | met at SS, TT and FF; output setup **-158.5 ps** at SS (6 `link_tx_flit` outputs, TNS -366.6 ps), **-69.5 ps** at TT and **-15.1 ps** at FF (1 output each) | run 27 (run 25: -171.7 ps inside, outputs -78.0 ps) |
+| clk_link hold, func | no negative slack | **-14.3 ps** at FF (74 endpoints, TNS -185.5 ps: 45 `mesh_in_data` inputs, 28 scan inputs, 1 other); TT and SS met | run 27 (run 25: -16.6 ps at 113; run 28, run 25's route with the reordered ECO: 46) |
+| shift mode | no negative slack | hold **-18.2 ps** at FF (76 endpoints, TNS -207.9 ps), **-8.2 ps** at SS and **-15.5 ps** at TT (1 endpoint, from `scan_in[13]`); setup met at SS, TT and FF | run 27 (run 25: -16.6 ps at 114) |
+| clk_mesh setup and hold | no negative slack | setup met; the FF hold misses at `mesh_in_data` inputs are counted under clk_link hold above | run 27 |
+| slew | Liberty's and the SDC's 320 ps | **203 pins over at SS** (63 at TT, 56 at FF), worst 0.833 ns at a wire buffer on a `link_tx_flit` output path | run 27 (run 25: 217; run 13: 344 at SS) |
+| clk_link insertion, offsets included | at most 350 ps | **452.9 ps** (run 25: 451.0 ps, run 13: 450.4 ps) | run 27 |
+| clk_link skew outside the scheduled groups | at most 80 ps | **104.2 ps**, 322.6 to 426.8 ps (run 25: 90.6 ps, run 19: 121.2 ps) | run 27 |
+| clk_link port registers | within 25 ps of their mean | **40.7 ps** (run 25: 50.3 ps); sign-off's port skew passes | run 27 |
+| scheduled offsets | within 120 ps, each within 15 ps of schedule | all within 120 ps; **all six groups 19.4 to 49.1 ps from their targets** (replay_sram 49.1, replay_capture 33.3, loop_registers 30.1, translation_capture 29.1, tracker_sram 25.7, translation_sram 19.4) | run 27 (run 25: five of six) |
+| clk_mesh insertion and skew | at most 350 ps and 80 ps | 269.9 ps and 26.6 ps; port registers 18.7 ps from their mean (limit 20) | run 27 (run 25: port registers 22.6 ps) |
+| hold buffers at FF | under 8% of cell area | **8.08%** (15,100 cells, 1,039.7 um2) | run 27 (runs 23 to 25: 6.76%) |
+| SLVT share | at most 28% of cells | 5.93% | run 27 |
+| global route overflow | 0 | 0 | run 27 |
+| clock slew | at most 60 ps | **93.5 ps** at TT at 13 of 17,035 clock pins | run 27 (run 25: 132.9 ps at 22) |
+| detailed route, router's checker | no marker | no marker after 14 passes; sign-off's routing check passes | run 27 (run 25: 1 after 64 passes) |
+| DRC | clean | no marker on the 85 of 425 windows that the deck ran (outside the 16 rules that stock blocks break too); the other windows were not checked | run 27 |
+| LVS | clean | pass: no short, open or port error (the command traces the GDS's metal to the cells' pins; ASAP7 has no LVS deck) | runs 25 and 27 |
+| static IR drop per rail | within 2% | VDD 1.97% (13.8 mV), VSS 1.66% (11.6 mV) | run 27, sign-off's ir check |
+| power | figure only | 128.01 mW (the sign-off command's figure, workload at TT) | run 27 |
 
 The clock trees are built from SLVT buffers with a wide buffer at each clock pin, and every clock gate
 with more than 20 sinks is split into copies at the leaves. The balanced clk_link tree still has a
@@ -100,29 +107,42 @@ the core sets the latency, and the target stays open with its best figure.
 
 ## Open items
 
-- Setup (run 25, whole sign-off): -171.7 ps at SS and -24.4 ps at TT at one endpoint, the replay
-  check SRAM's read through SEC-DED into `replay_flit[478]`, and -78.0 ps at 6 `link_tx_flit`
-  outputs. The placer puts the 512 replay flit registers at a median of x = 100.9, y = 76.4 um,
-  west of the corridor, 150 um from their ports at the east edge and 50 to 130 um from the replay
-  macros; global route's repair puts wire buffers into the replay channels, which hold no rows,
-  legalization moves them up to 54 um out, and a net across the macro block then carries 71 fF
-  (349.2 ps). Run 26 tried two ways of keeping the flit registers under the replay macros:
-  placement regions (the placer counted the corridor's blockage against each region, and with the
-  corridor as a region the placed wire length doubled) and registers fixed by script through
-  global placement (`FLOW_TRANSMIT_PLACE=1`), which met setup at placement but overflowed the
-  first global route beside the tracker macros, where the payload from the packer crosses to the
-  east. Placing the registers where that crossing runs north of the tracker macros, or moving
-  those macros, has not been tried.
-- Run time: on run 25's machine synthesis to the repair stage takes 18 minutes, global route 38
-  (8 threads), the router 2 h 23 min for its 64 passes on 10 threads (32, 51, 27 and 14 minutes
-  for the first four passes, 17 for the rest together; peak 34.3 GB), and the whole sign-off
-  command 47 minutes on 10 jobs. A whole run from an empty folder therefore fits a working session
-  on this machine, but one has not been run with `make signoff` in one go (see below). The first
-  pass's markers gather at the die's south edge under the mesh corridor and under the replay check
-  macro, and name the scan-enable leaves more than any other nets; neither has been acted on.
-- Hold (run 25, whole sign-off): -16.6 ps at FF at 113 endpoints in func mode and 114 in shift
-  mode, met at TT and SS (run 23, one router pass: -24.2 ps at 215); the worst is the scan input of a late-clocked replay flit
-  register behind a `link_tx_flit` register, where the scan stitch crosses a scheduled group. Run 19 (flow's own
+- Setup and outputs (run 27, whole sign-off): setup is met at SS, TT and FF in both modes; run 25
+  had missed by 171.7 ps on the replay check macro's read through SEC-DED into a replay flit
+  register, where a repair buffer had been moved out of a rowless replay channel. The
+  `link_tx_flit` outputs miss by 158.5 ps at SS (6 outputs, TNS -366.6 ps), 69.5 ps at TT and
+  15.1 ps at FF (one output each; run 25: -78.0 ps at SS). The worst output's register stands at
+  x = 86 um, west of the corridor; a buffer beside it drives 74.6 fF over about 110 um to a wire
+  buffer under the replay macros (x = 192 um, y = 75 um, 0.833 ns of slew at its input, the worst
+  slew of the run), and the output buffer stands at y = 70 um, 40 um south of its port, since the
+  replay macros fill the east side from y = 77.8 to 161.8 um and every `link_tx` port (y = 96 to
+  160 um) lies behind them. Runs 26 and 29 placed the 1,024 flit registers by script, under the
+  replay macros (`FLOW_TRANSMIT_PLACE=1`) and in the corridor above the tracker macros
+  (`FLOW_TRANSMIT_PLACE=2`): both met setup or nearly at placement, and both overflowed the first
+  global route at the same place beside the tracker macros (x = 90 to 110 um, y = 10 to 60 um),
+  where response-unit and transmit nets cross (see "Run 29: transmit flit registers placed in the
+  corridor"). Moving the `link_tx` ports out from behind the replay macros, or the tracker macros
+  out of that crossing, has not been tried.
+- Run time (run 27, `make signoff` from an empty build folder on 10 threads, started 03:21): synthesis
+  2 minutes, floorplan seconds, placement 10, clock tree, skew schedule and repair 14, global route
+  42, the router 2 h 19 min for 14 passes (22,021, 2,528, 1,733, 69, 12, 10, ... 0 markers; peak
+  35.2 GB), the ECO, fill, GDS and views about 10 minutes, and the sign-off command and the project's
+  checks about 50 minutes (4 h 33 min in all, peak resident set 36.0 GB). The first pass's markers gather at the die's south edge under the mesh
+  corridor and under the replay check macro, and name the scan-enable leaves more than any other
+  nets; neither has been acted on.
+- Hold (run 27, whole sign-off): -14.3 ps at FF at 74 endpoints in func mode (TNS -185.5 ps: 45
+  `mesh_in_data` inputs into the mesh stage-1 registers, 28 scan inputs, 1 other) and -18.2 ps at
+  76 in shift mode (TNS -207.9 ps), where `scan_in[13]` also misses at SS (-8.2 ps) and TT
+  (-15.5 ps); func mode meets hold at SS and TT. The worst are scan inputs of response and packer
+  registers behind response slot 1 data registers. Run 25's 113 FF misses were 103 `mesh_in_data`
+  inputs and 10 scan inputs, of which the ECO stage had seen 13: it read its constraints before its
+  extracted wires, so the port budgets' reference register was chosen on estimates. With the
+  order changed (commit 35f6eca) the ECO sees what sign-off sees, and on run 25's route its swaps
+  took the misses to 46 (func) and 47 (shift) (see "Run 28: the ECO stage with its constraints
+  read after the parasitics"); run 27 was built before that change. The rest needs the chains that
+  the ECO lists, which cost a router pass (runs 20 and 28), or more hold margin for input ports at
+  global route, where the reference is still chosen on placement estimates; neither has been run.
+  Run 19 (flow's own
   report on the final SPEF): -49.2 ps at FF at 1,990 endpoints after the flavour-swap ECO, TNS
   -13,695.9 ps (run 16: -55.7 ps at 956). The worst are the packer's data
   count into the response slot 1 data registers and response slot 1 to slot 0 scan inputs. Their
@@ -152,13 +172,13 @@ the core sets the latency, and the target stays open with its best figure.
   Turning the replay macros so that their pins come to the channels' south ends is a floorplan
   change that has not been made.
 
-- Detailed route (run 25): the router's 64 passes leave one marker, an M5 spacing between the
-  `clk_link` and `clk_mesh` nets at their ports on the south edge (x = 146.86 um), which
-  sign-off's routing check does not report; moving one of the two clock ports is a pin placement
-  change that has not been made. Runs 13, 16, 19 and 24 had stopped after the second pass (2,432
-  to 2,736 markers). A route cannot be resumed cheaply: on a database that holds wires the
-  router's first three passes are incremental and each still costs about a full pass, so the
-  whole route runs in one session.
+- Detailed route: run 27's router ended with no marker (its own checker) after 14 passes, the first
+  route of the frozen RTL to do so. Run 25's had kept one to the end of its 64 passes, an M5 spacing
+  between the `clk_link` and `clk_mesh` root wires at their ports, which stood one track apart on
+  the south edge; since commit 1e49d4a each clock port has a pin group of its own, 5 um apart.
+  Runs 13, 16, 19 and 24 had stopped after the second pass (2,432 to 2,736 markers). A route cannot
+  be resumed cheaply: on a database that holds wires the router's first three passes are
+  incremental and each still costs about a full pass, so the whole route runs in one session.
 - The ECO stage (`flow/eco.tcl`) cleared setup (+1.2 ps, from -68.1 ps) and hold (+2.0 ps with
   1,260 buffers, from -24.4 ps at 751 endpoints) and 149 slew misses on run 13's extracted
   parasitics, but its incremental route of the 2,757 nets that it touched visits every window of the
@@ -221,14 +241,14 @@ the core sets the latency, and the target stays open with its best figure.
 - Three mutants of the default draw survive (2 of 30, 1 of 20, within the bars): a window index bit
   that depth 64 never uses, a tracker read enable that only costs power, and the ring node's
   read-data copy, which always equals its source.
-- The whole sign-off run took 47 minutes on 10 jobs in run 25 (100 to 105 minutes in runs 09 and 13
-  on the machine before), most of it in the timing audits of the shift mode at SS.
-- `make signoff` with the default router iterations has not been run from a clean checkout in one
-  go. Run 25's result was built by `make` in stages: run 23 rebuilt an empty build folder to global
-  route (with the global-route stage changed twice between its tries), the router ran the route
-  stage's script with the default 64 passes in a folder of its own, and the routed database was
-  carried into run 23's folder for `make flow-final views` and the sign-off command.
-- The hand-off views (`make views`) were last built from run 25's final database (Liberty at the
+- The whole sign-off run took about 46 minutes on 10 jobs in run 27 (47 in run 25; 100 to 105
+  minutes in runs 09 and 13 on the machine before), most of it in the timing audits behind the
+  exceptions check.
+- `make signoff` was run once from a clean checkout in one go (run 27, commit 1e49d4a). Later commits
+  change the ECO and final stages' reading order (commit 35f6eca, judged on run 25's routed database
+  as run 28) and add a placement option that is off by default; no whole run has been made with
+  them.
+- The hand-off views (`make views`) were last built from run 27's final database (Liberty at the
   slow and fast corners, each in a session of its own, and an abstract LEF); they carry its timing
   misses and have not been read by any consumer.
 
