@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Run 27: make signoff from a clean checkout in one go
-==================================================
+====================================================
 
 Run 27 is the first result built end to end by one command. A clean clone of commit 1e49d4a,
 with ``build/`` a link to an empty folder, ran
@@ -9,9 +9,9 @@ with ``build/`` a link to an empty folder, ran
 
    make signoff FLOW_THREADS=10 SIGNOFF_THREADS=10
 
-from 03:21 to 07:55 on this machine (4 h 33 min, peak resident set 36.0 GB) (15 cores, 47 GB): synthesis, floorplan, placement, clock
-tree, skew schedule, repair, global route, the router's default 64 passes, the flavour-swap ECO,
-fill, GDS, the hand-off views, the whole sign-off command, ``make checks xcheck`` and the scan shift
+from 03:21 to 07:55, 4 h 33 min, on this machine (15 cores, 47 GB; peak resident set 36.0 GB):
+synthesis, floorplan, placement, clock tree, skew schedule, repair, global route, the router's
+default 64 passes, the flavour-swap ECO, fill, GDS, the hand-off views, the whole sign-off command, ``make checks xcheck`` and the scan shift
 simulation. Commit 1e49d4a differs from run 25's flow by the clock ports' pin groups (``clk_link``
 and ``clk_mesh`` 5 um apart on the south edge, where run 25's last router marker stood) and by the
 ``signoff`` target, which now runs every check before it fails. The flow also ran on 10 threads
@@ -37,8 +37,8 @@ ECO (flavour swaps), final, GDS, views   07:04         244 setup and 103 hold sw
                                                        cells listed and left out; setup -167.5 ps
                                                        (6), hold -14.3 ps (58) on the flow's own
                                                        extracted parasitics
-sign-off command                         07:50        about 46 minutes on 10 jobs
-``make checks xcheck``, scan shift       07:55        the target's exit status 2, since checks
+sign-off command                         07:50         about 46 minutes on 10 jobs
+``make checks xcheck``, scan shift       07:55         the target's exit status 2, since checks
                                                        failed
 =======================================  ============  =========================================
 
@@ -60,8 +60,8 @@ had nothing left under them, and the output row named SS alone while outputs als
 FF. The record failed on the cell area (12,869 um2 against run 25's 12,533, over its 2%). Those
 rows were changed afterwards (setup rows out, the output row for every corner, hold, slew and clock
 rows with run 27's figures), and the record was renewed from this database by ``signoff run
-signoff/frq.toml --only placement,slack,electrical,record --record`` (placement passes; slack and electrical open, on pending rows alone; three figures of the
-record renewed). What is left:
+signoff/frq.toml --only placement,slack,electrical,record --record`` (placement passes; slack
+and electrical open, on pending rows alone; three figures of the record renewed). What is left:
 
 =========================  ===============================  ===============================
 mode, corner               setup                            hold

@@ -1,6 +1,6 @@
-===================================================================
+====================================================================
 Run 28: the ECO stage with its constraints read after the parasitics
-===================================================================
+====================================================================
 
 Run 25's sign-off found 113 hold misses at FF in func mode, where the flow's own ECO stage, on the
 same routed wires, had found 13 at its fast corner. Run 28 looked for the cause on run 25's final

@@ -33,7 +33,7 @@ skew stage, clk_link port registers        mean 337.5 ps, spread 34.9 ps       m
 repair stage, setup and hold               setup met (clk_mesh -0.9 ps at 1),  setup -6.6 ps (1), hold -31.6 ps
                                            hold -22.2 ps (250)                 (435)
 repair stage, area                         11,964.0 um2, hold buffers 4.09%    12,162.0 um2, hold buffers 4.07%
-global route, first whole route            not ended after 2 h 3 min (stopped) no overflow after 16 extra
+global route, first whole route            not ended after 2 h 3 min, stopped  no overflow after 16 extra
                                                                                iterations, 11 min 44 s
 =========================================  ==================================  ==================================
 
