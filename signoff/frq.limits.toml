@@ -85,3 +85,10 @@ min = 1000
 [[goal]]
 figure = "bench_max_req_latency_cycles"
 max = 7
+
+# OUTLINE (fixed at RTL freeze: die 249.48 x 166.32 um, 3:2)
+
+[[goal]]
+figure = "die_area_um2"
+min = 41493
+max = 41494
