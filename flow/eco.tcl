@@ -24,6 +24,7 @@ foreach corner {slow fast} {
 # SPEF found 116.
 set ::clock_tree_built 1
 read_constraints
+hold_scan_inputs
 report_slack_table $build/reports/eco_before.txt {slow fast}
 tee -file $build/reports/eco_before_paths.txt {report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1}
 tee -file $build/reports/eco_before_paths.txt -append {report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1}

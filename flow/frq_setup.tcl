@@ -17,6 +17,9 @@ set margin_x 6.48
 # MACRO PLACEMENT
 set macro_halo 2.16
 set corridor_width 40.0
+# The corridor stands west of the core's centre by this much, so that the east half has room for
+# the replay band and for rows between it and the east edge for the link pins' input and output stage.
+set corridor_offset -6.48
 
 # MACRO ROLES
 # Macros are found by master and by a pattern on their wrapper's instance name.
@@ -71,6 +74,6 @@ proc core_box { } {
 
 proc corridor_span { } {
   lassign [core_box] left bottom right top
-  set corridor_left [snap_down [expr { ($left + $right - $::corridor_width) / 2 }] $::site_width]
+  set corridor_left [snap_down [expr { ($left + $right - $::corridor_width) / 2 + $::corridor_offset }] $::site_width]
   return [list $corridor_left [expr { $corridor_left + $::corridor_width }]]
 }

@@ -9,6 +9,7 @@ set_dont_use $::env(FLOW_DONT_USE)
 set_dont_use $slvt_cells
 set ::clock_tree_built 1
 read_constraints
+hold_scan_inputs
 
 # ROUTING LAYERS
 # Layers and global-route capacity adjustments: flow/route_layers.tcl
@@ -125,10 +126,14 @@ proc repair_round { round } {
   legalize_placed $build/reports/groute_moves$round.txt
   unlock_cells $locked
   # What the swaps leave gets chains of hold buffers (flow/hold_chain.tcl): 5 ps of hold margin
-  # for the shift from these estimates to extracted wires, and 15 ps of setup kept at each pin, as
-  # in the setup repair above. They go in after the repair's own cells are legalized and are then
-  # legalized alone, so that they take the free sites near their pins and move nothing else.
-  lassign [hold_chain_round $round 5.0 15.0] chain_cells chain_ends chain_short
+  # for the shift from these estimates to extracted wires, and 15 ps of setup kept at each pin,
+  # as in the setup repair above. They go in after the repair's own cells are legalized and are
+  # then legalized alone, so that they take the free sites near their pins and move nothing else.
+  # Paths from mesh_in and scan_in get 20 ps of hold margin. Their budgets are set against the
+  # register nearest the mean clock arrival, chosen here on estimates and at sign-off on the
+  # extracted wires, and run 27's sign-off found 45 mesh_in_data misses (-14.3 ps) and scan_in[13]
+  # at FF where this stage had seen none.
+  lassign [hold_chain_round $round 5.0 {mesh_in_* 20.0 scan_in* 20.0} 15.0] chain_cells chain_ends chain_short
   utl::report "global-route round $round: $chain_cells hold buffers at $chain_ends endpoints, $chain_short endpoints with too little setup slack for a full chain"
   set locked [lock_cells [list not_in_chain $round]]
   legalize_placed $build/reports/groute_chain_moves$round.txt

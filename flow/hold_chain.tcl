@@ -17,19 +17,49 @@ set hold_chain_cells {
   HB4xp67_ASAP7_75t_R {36.0 78.0}
 }
 
-# Hold-failing endpoint pins at the fast corner, worst first, as {pin slack} pairs (pin objects,
-# which stay valid while cells go in front of them)
-proc hold_chain_endpoints { margin } {
+# Hold-failing endpoint pins at the fast corner, worst first, as {pin slack margin} (pin objects,
+# which stay valid while cells go in front of them). port_margins maps input port patterns to a
+# margin that replaces margin where an endpoint's worst path starts at such a port.
+proc hold_chain_endpoints { margin { port_margins {} } } {
+  set widest $margin
+  foreach port_margin [dict values $port_margins] {
+    set widest [expr { max($widest, $port_margin) }]
+  }
   set ends {}
-  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $widest \
                       -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path_end endpoint]
     if { [get_property $pin is_port] } {
       continue
     }
-    lappend ends [list $pin [get_property $path_end slack]]
+    set slack [get_property $path_end slack]
+    set end_margin $margin
+    set start [get_property $path_end startpoint]
+    if { [get_property $start is_port] } {
+      dict for { pattern port_margin } $port_margins {
+        if { [string match $pattern [get_full_name $start]] } {
+          set end_margin $port_margin
+        }
+      }
+    }
+    if { $slack < $end_margin } {
+      lappend ends [list $pin $slack $end_margin]
+    }
   }
   return $ends
+}
+
+# SCAN INPUT HOLD
+# The flow reads the functional constraints, which cut hold from scan_in. Shift mode times scan_in
+# from its chain clock's mean register arrival into the chain's first register, and run 27 missed
+# it there at every corner (scan_in[13], -18.2 ps at FF), so for hold repair that check is set
+# here the same way: each scan_in's earliest arrival is its clock's mean arrival at the fast corner.
+proc hold_scan_inputs { } {
+  unset_path_exceptions -hold -from [get_ports scan_in*]
+  for { set chain 0 } { $chain < 32 } { incr chain } {
+    set clock [expr { $chain < 28 ? "clk_link" : ($chain < 31 ? "clk_mesh" : "clk_ring") }]
+    set_input_delay -min [mean_clock_arrival $clock fast] -clock $clock [get_ports scan_in\[$chain\]]
+  }
 }
 
 # Worst setup slack at a pin over the loaded scenes, or a large number where nothing is timed
@@ -95,12 +125,12 @@ proc hold_chain_insert { pin cells prefix index } {
 # One round over the endpoints with hold slack under margin. The chains are all chosen before the
 # first cell goes in, since each insertion would time the design again. Returns
 # {cells endpoints endpoints_short area_um2}.
-proc hold_chain_round { round margin setup_margin } {
+proc hold_chain_round { round margin port_margins setup_margin } {
   set chains {}
   set short 0
-  foreach end [hold_chain_endpoints $margin] {
-    lassign $end pin slack
-    lassign [hold_chain_cells_for $pin $slack $margin $setup_margin] cells missed
+  foreach end [hold_chain_endpoints $margin $port_margins] {
+    lassign $end pin slack end_margin
+    lassign [hold_chain_cells_for $pin $slack $end_margin $setup_margin] cells missed
     incr short $missed
     if { [llength $cells] > 0 } {
       lappend chains [list $pin $cells]

@@ -24,11 +24,14 @@ place_macro -macro_name [$way0 getName] -location [list $way0_x $translation_y] 
 place_macro -macro_name [$way1 getName] -location [list $way1_x $translation_y] -orientation R0
 
 # REPLAY PAIRS
-# Against the north edge in the east half, set back from the east edge for the link pins.
-# Each pair faces one channel, and the two pairs stand back to back.
+# Against the north edge in the east half, each pair facing one channel and the pairs back to back.
+# They are set back from the east edge far enough that the rows between slot 3's halo and the
+# core edge are wider than 14 um and keep their taps: there the link_tx output buffers and flit
+# registers stand beside their pins (run 27, with 8.7 um of rowless strip, placed the output
+# buffers up to 40 um south of their pins and missed output setup by 158.5 ps at SS).
 set slot_width [um [[[find_macro replay_0] getMaster] getWidth]]
 set slot_height [um [[[find_macro replay_0] getMaster] getHeight]]
-set replay_setback 10.8
+set replay_setback 17.28
 set pair_gap $core_grid
 set east_width [expr { $core_right - $replay_setback - $corridor_right - $macro_halo }]
 set replay_channel [snap_down [expr { ($east_width - 4 * $slot_width - $pair_gap) / 2 }] $site_width]
@@ -51,12 +54,16 @@ set check_y [snap_down [expr { $replay_y - 2 * $macro_halo - $ram_height }] $cor
 place_macro -macro_name [[find_macro replay_check] getName] -location [list $slot1_x $check_y] -orientation R0
 
 # TRACKER MACROS
-# West of the corridor in the south half, stacked, pins facing west toward issue.
+# West of the corridor in the north half, stacked from the north edge down, pins facing west toward
+# issue. Against the corridor in the south half (runs 1 to 29) they blocked M1 to M4 over 70 um
+# of the only band through which the west half's buses reach the east half's logic, since the
+# replay band blocks those layers north of it, and global route overflowed beside them (runs 26
+# and 29). In the north half they stand where the replay band already stops horizontal M4 traffic.
 set bank_width [um [[[find_macro tracker_0] getMaster] getWidth]]
 set bank_height [um [[[find_macro tracker_0] getMaster] getHeight]]
 set tracker_x [snap_down [expr { $corridor_left - $macro_halo - $bank_width }] $site_width]
-set bank1_y $core_bottom
-set bank0_y [expr { ceil(($bank1_y + $bank_height + $macro_halo) / $core_grid) * $core_grid }]
+set bank0_y [snap_down [expr { $core_top - $bank_height }] $core_grid]
+set bank1_y [snap_down [expr { $bank0_y - $macro_halo - $bank_height }] $core_grid]
 place_macro -macro_name [[find_macro tracker_1] getName] -location [list $tracker_x $bank1_y] -orientation R0
 place_macro -macro_name [[find_macro tracker_0] getName] -location [list $tracker_x $bank0_y] -orientation R0
 

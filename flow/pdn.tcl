@@ -52,6 +52,21 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
+# TRACKER GRID
+# A tracker bank is 8.4 um wide, narrower than the core's M7 pitch, and at its place west of the
+# corridor no core M7 strap crosses it, so its M6 straps would reach no supply. Its own M7 straps
+# join them to the core's M8 straps.
+set tracker_names [list [[find_macro tracker_0] getName] [[find_macro tracker_1] getName]]
+define_pdn_grid -name tracker -voltage_domains CORE -macro -instances $tracker_names \
+  -halo [list $macro_halo 0 $macro_halo 0]
+add_pdn_stripe -grid tracker -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid tracker -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.6
+add_pdn_stripe -grid tracker -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid tracker -layers {M4 M5}
+add_pdn_connect -grid tracker -layers {M5 M6}
+add_pdn_connect -grid tracker -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tracker -layers {M7 M8} -cut_pitch 0.078
+
 pdngen
 
 write_db $build/2_5_pdn.odb

@@ -152,6 +152,86 @@ proc place_transmit_registers { registers left right top report } {
   puts $report [format "%d registers in x %.3f to %.3f um, y %.3f to %.3f um" [llength $registers] $left $right $bottom $top]
 }
 
+# LINK_TX REGISTERS BY THEIR PINS
+# Each link_tx_flit register goes into the free slot nearest its port's height in the rows between
+# the replay band and the east edge, every other slot, so that the port buffer has room beside it.
+proc place_registers_by_pins { registers port report } {
+  set block [ord::get_db_block]
+  set width [um [[[lindex $registers 0] getMaster] getWidth]]
+  set slot [expr { 2 * $width }]
+  lassign [core_box] core_left core_bottom core_right core_top
+  set band [[find_macro replay_3] getBBox]
+  set left [expr { [um [$band xMax]] + $::macro_halo }]
+  set right [expr { $core_right - $width }]
+  # Free slots of each row in the strip, tap cells left out
+  set taps {}
+  foreach inst [$block getInsts] {
+    if { [string match TAPCELL* [[$inst getMaster] getName]] } {
+      set box [$inst getBBox]
+      lappend taps [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [um [$box xMax]] < $right || [um [$box xMin]] > $left + 0.1 } {
+      continue
+    }
+    set y [um [$box yMin]]
+    set slots {}
+    set x [expr { ceil(max($left, [um [$box xMin]]) / $::site_width - 1e-6) * $::site_width }]
+    while { $x + $width <= $right } {
+      set clear 1
+      foreach tap $taps {
+        lassign $tap tap_left tap_right tap_y
+        if { abs($tap_y - $y) < 1e-3 && $x < $tap_right && $tap_left < $x + $width } {
+          set clear 0
+        }
+      }
+      if { $clear } {
+        lappend slots [expr { $core_right - $x }] $x
+      }
+      set x [expr { $x + ($clear ? $slot : $::site_width) }]
+    }
+    # nearest the east edge first
+    set ordered [lmap { distance x } [lsort -stride 2 -real -index 0 $slots] { set x }]
+    lappend rows [list $y $row $ordered]
+  }
+  set rows [lsort -real -index 0 $rows]
+  set placed 0
+  set farthest 0.0
+  foreach inst $registers {
+    regexp {\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit
+    set bterm [$block findBTerm "${port}\[$bit\]"]
+    set pin_y [um [expr { ([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2 }]]
+    set best -1
+    set best_distance 1e9
+    for { set index 0 } { $index < [llength $rows] } { incr index } {
+      lassign [lindex $rows $index] y row slots
+      set distance [expr { abs($y + 0.135 - $pin_y) }]
+      if { [llength $slots] > 0 && $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if { $best < 0 } {
+      error "$port registers: no free slot left after $placed"
+    }
+    lassign [lindex $rows $best] y row slots
+    set x [lindex $slots 0]
+    lset rows $best [list $y $row [lrange $slots 1 end]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    set farthest [expr { max($farthest, $best_distance + $core_right - $x) }]
+    incr placed
+  }
+  puts $report [format "%d %s registers in x %.3f to %.3f um, at most %.1f um from their pins" \
+    $placed $port $left $right $farthest]
+}
+
+# FLOW_TRANSMIT_PLACE=3 places the link_tx_flit registers beside their pins, between the replay
+# band and the east edge (above).
 # FLOW_TRANSMIT_PLACE=1 turns this on; by default the placer places these registers freely.
 # FLOW_TRANSMIT_PLACE=2 places them in the corridor instead, bits 0 to 255 from y = 100 um down
 # and bits 256 to 511 below them, so that the packer's payload crosses to them north of the
@@ -161,7 +241,17 @@ proc place_transmit_registers { registers left right top report } {
 set transmit_low {}
 set transmit_high {}
 set transmit_corridor_top 100.0
-if { $::env(FLOW_TRANSMIT_PLACE) == 2 } {
+if { $::env(FLOW_TRANSMIT_PLACE) == 3 } {
+  foreach inst [transmit_registers 0 511] {
+    if { [string match *link_tx_flit* [$inst getName]] } {
+      lappend transmit_low $inst
+    }
+  }
+  set report [open $build/reports/transmit_registers.txt w]
+  place_registers_by_pins $transmit_low link_tx_flit $report
+  close $report
+  puts [exec cat $build/reports/transmit_registers.txt]
+} elseif { $::env(FLOW_TRANSMIT_PLACE) == 2 } {
   lassign [corridor_span] corridor_left corridor_right
   set transmit_low [transmit_registers 0 255]
   set transmit_high [transmit_registers 256 511]

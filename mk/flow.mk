@@ -5,8 +5,8 @@ FLOW_THREADS ?= 8
 FLOW_RTL     ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC     ?= constraints/frq_func.sdc
 SCAN_TCL     ?= flow/scan.tcl
-# 1 places the transmit unit's flit registers under the replay macros by script, 2 in the corridor
-# above the tracker macros (flow/place.tcl).
+# 1 places the transmit unit's flit registers under the replay macros by script, 2 in the corridor,
+# 3 the link_tx_flit registers beside their pins (flow/place.tcl).
 FLOW_TRANSMIT_PLACE ?= 0
 
 # The platform sets its own list, so DFFHQx4 (which has no scan twin) is added here on make's command line.

@@ -14,6 +14,8 @@ UTILIZATION_TOLERANCE = 0.02
 ASPECT_RATIO = 1.5
 MACRO_HALO = 2.16
 CORRIDOR_WIDTH = 40.0
+CORRIDOR_OFFSET = -6.48
+LINK_STRIP = 14.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CHAINS = {"clk_link": 28, "clk_mesh": 3, "clk_ring": 1}
 
@@ -238,7 +240,7 @@ def main():
 
     # CORRIDOR
     # Stage 1 flops take mesh_in_* and stage 2 flops drive mesh_out_*, both through buffers at most
-    middle = (core_left + core_right) / 2
+    middle = (core_left + core_right) / 2 + CORRIDOR_OFFSET
     corridor_left = middle - CORRIDOR_WIDTH / 2
     corridor_right = middle + CORRIDOR_WIDTH / 2
     stage1 = set()
@@ -296,7 +298,7 @@ def main():
         check("replay macros",
               all(north(role) and boxes[role][0] >= corridor_right for role in replay)
               and [orients[role] for role in replay] == [MY, R0, MY, R0]
-              and core_right - boxes[replay[-1]][2] >= 5.0,
+              and core_right - boxes[replay[-1]][2] - MACRO_HALO >= LINK_STRIP,
               "against the north edge in the east half, two mirrored pairs, set back "
               f"{core_right - boxes[replay[-1]][2]:.2f} um from the east edge")
         check("replay check macro",
@@ -305,9 +307,9 @@ def main():
               f"at {boxes['replay_check'][0]:.2f},{boxes['replay_check'][1]:.2f}, under the replay pairs")
         trackers = ["tracker_0", "tracker_1"]
         check("tracker macros",
-              all(boxes[role][2] <= corridor_left and boxes[role][3] <= core_bottom + 0.6 * core_height
+              all(boxes[role][2] <= corridor_left and boxes[role][1] >= core_bottom + 0.4 * core_height
                   and orients[role] in (R0, "FS") for role in trackers),
-              "west of the corridor in the south half, pins facing west: "
+              "west of the corridor in the north half, pins facing west: "
               + ", ".join(f"{role} {orients[role]} at {boxes[role][0]:.2f},{boxes[role][1]:.2f}" for role in trackers))
 
     # PINS
