@@ -15,8 +15,8 @@ The block is built on ASAP7 at 1.0 GHz as one flat level, ``frq``, of about 48,0
 instances and 9 SRAM macros. What is seen at the ports and registers is fixed in the
 Tolosa-FRQ interface note, which this specification does not repeat.
 
-Status: RTL freeze is not yet declared. Until it is, the outline follows the netlist
-and the measured figures below can still move.
+Status: the RTL is frozen and the outline is fixed (see RTL freeze). Measured figures name
+the run that gave them.
 
 Units
 =====
@@ -333,34 +333,49 @@ Arrangement
 ::
 
                  north edge: ring (west corner), mesh_out (middle), test (east)
-   +---------------------------------------------------------------------------+
-   | [T0 MY][ch][T1 R0]        | mesh stage 2 | [R0 MY][ch][R1 R0][R2 MY][ch][R3 R0]
-   | host_req regs, skid, key  |              |  replay macros, 84 µm tall     |
- W | walker      window CAM    |   corridor   |  [R4 256x64]                   | E
-   |             issue         |  about 40 µm |  correction, transmit registers|
-   | host_rsp regs   [K0][K1]  |  M5 and M7   |  packer, receive buffer        |
-   |                           | mesh stage 1 |                                |
-   +---------------------------------------------------------------------------+
-                 south edge: clocks and resets (middle), mesh_in (middle)
+   +-------------------------------------------------------------------------------------------+
+   | [T0 MY][ch][T1 R0] [K0]  | mesh stage 2 | [R0 MY][ch][R1 R0][R2 MY][ch][R3 R0]    link_tx |
+   | host_req regs, skid, key |              | replay macros, 84 µm tall             registers |
+ W | walker            [K1]   |   corridor   |                                        and pins | E
+   | window CAM, issue        |    40 µm     | [R4 256x64], correction                         |
+   | host_rsp regs, response  |              | replay flit registers,                          |
+   |                          |              | packer, receive buffer                  link_rx |
+   |                          | mesh stage 1 |                                            pins |
+   +-------------------------------------------------------------------------------------------+
+                 south edge: clocks and resets, mesh_in (both beside the corridor)
+
+We placed the macros from the data flow of the two 512-bit buses and of the link ports.
 
 - Host-side logic fills the west half and link-side logic the east half, so the two
   512-bit buses between them (issue to packer, receive to response) cross the corridor
-  once each, on M4 and M6.
-- The mesh bus runs south to north in a corridor about 40 µm wide in the middle of the
-  die, on M5 and M7, with stage 1 near the south edge and stage 2 near the north edge.
-  Across 40 µm, M5 (48 nm pitch) and M7 (64 nm pitch) give about 1,450 tracks, of which
-  the 576-bit bus takes 40%.
+  once each, on M4 and M6. Every macro blocks M1 to M4 over its area, and the replay band
+  blocks them across the north of the east half, so both buses reach the east half's logic
+  through the south half. The south half therefore holds no macro west of the corridor.
+- The mesh bus runs south to north in a corridor 40 µm wide, on M5 and M7, with stage 1
+  near the south edge and stage 2 near the north edge. Across 40 µm, M5 (48 nm pitch) and
+  M7 (64 nm pitch) give about 1,450 tracks, of which the 576-bit bus takes 40%. The
+  corridor stands 6.48 µm west of the core's centre, which gives the east half the width
+  of the replay band, its channels and a row strip at the east edge.
 - The two translation macros sit against the north edge of the west half, T0 mirrored
   (MY) and T1 unmirrored (R0), so that both pin edges face one common channel where
   compare and select are placed.
 - The four 256x128 replay macros sit against the north edge of the east half in two
   pairs. In each pair the west macro is mirrored (MY) and the east one is not, so that
-  the pair's pin edges face one channel. With about 8 µm channels they take about 85 µm
-  of the 98 µm between the corridor and the core's east edge, and the rest is left
-  between the pairs and the east edge for the link pins. The 256x64 check macro sits under the
-  pairs. Correction and transmit logic lie south of them, near ``link_tx``.
-- The two tracker macros stand west of the corridor in the south half, unmirrored, so
-  that their pins face west toward issue.
+  the pair's pin edges face one channel of 8.1 µm. The band stands 17.28 µm from the core's
+  east edge, which leaves 15.1 µm of rows (taps need 14 µm) between slot 3's halo and the
+  edge. The ``link_tx_flit`` registers stand there, each in the row nearest its pin, with
+  the port buffers beside them. Run 27 had 8.7 µm there, too short for rows, so the output
+  buffers stood up to 40 µm south of their pins behind the band, and ``link_tx_flit`` missed
+  output setup by 158.5 ps at SS.
+- The 256x64 check macro sits under the first pair. Correction and the replay flit
+  registers lie south of the band, and the receive buffer lies beside the ``link_rx`` pins
+  in the south-east.
+- The two tracker macros are stacked against the corridor's west side in the north half,
+  unmirrored, so that their pins face west toward issue. There they stand in the band whose
+  horizontal M4 traffic the replay band already stops. Beside the corridor in the south half
+  (runs 1 to 29) they blocked 70 µm of the buses' crossing, and global route overflowed
+  beside them when the flit registers were placed east of the corridor (runs 26 and 29).
+  A bank is narrower than the core grid's M7 pitch, so it carries its own M7 straps.
 - Every macro has a halo, and no cell row is left too short for its tap cells.
   The grid's core straps keep the halo only at a macro's east and west edges and run up to its
   north and south edges, so that rows between two macros' halos (under the replay pairs) are

@@ -7,7 +7,7 @@ FLOW_SDC     ?= constraints/frq_func.sdc
 SCAN_TCL     ?= flow/scan.tcl
 # 1 places the transmit unit's flit registers under the replay macros by script, 2 in the corridor,
 # 3 the link_tx_flit registers beside their pins (flow/place.tcl).
-FLOW_TRANSMIT_PLACE ?= 0
+FLOW_TRANSMIT_PLACE ?= 3
 
 # The platform sets its own list, so DFFHQx4 (which has no scan twin) is added here on make's command line.
 # The place stage reads the same list.
