@@ -399,6 +399,14 @@ check_placement
 global_connect
 estimate_parasitics -placement
 
+# SCAN ORDER BY CLOCK TREE
+# After the schedule, which moves late-group members onto leaf nets of their own
+# (flow/scan_restitch.tcl).
+source $::env(SCAN_TCL)
+source flow/scan_restitch.tcl
+scan_restitch $build/reports/scan_chains.txt
+estimate_parasitics -placement
+
 write_db $build/4_2_skew.odb
 
 # SCHEDULE REPORT

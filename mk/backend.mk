@@ -23,7 +23,7 @@ views: $(VIEWS_BUILD)/frq_slow.lib $(VIEWS_BUILD)/frq_fast.lib
 
 # CLOCK TREE, SKEW SCHEDULE AND REPAIR
 stage_inputs_cts    = $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_gates.tcl flow/skew_schedule.tcl $(BACKEND_COMMON)
-stage_inputs_skew   = $(FLOW_BUILD)/4_1_cts.odb flow/skew.tcl flow/skew_schedule.tcl $(BACKEND_COMMON)
+stage_inputs_skew   = $(FLOW_BUILD)/4_1_cts.odb flow/skew.tcl flow/skew_schedule.tcl flow/scan_restitch.tcl $(SCAN_TCL) $(BACKEND_COMMON)
 stage_inputs_repair = $(FLOW_BUILD)/4_2_skew.odb flow/repair.tcl $(BACKEND_COMMON)
 
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_STAMPS)/cts.sha

@@ -299,7 +299,7 @@ sources.VSS = [
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in on the floorplan and the 32 chains are stitched after global placement"
+reason = "scan flops are swapped in on the floorplan and the 32 chains are stitched after global placement and ordered again by clock tree after the skew schedule"
 
 # STRUCTURE
 
