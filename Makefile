@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 
 include mk/flow.mk
 include mk/backend.mk
+include mk/handoff.mk
 include mk/checks.mk
 include mk/model.mk
 

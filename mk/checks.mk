@@ -55,3 +55,12 @@ checks-cases:
 	  > $(CASE_BUILD)/cells_missing.txt
 	grep -q "^FAIL cell check could not run" $(CASE_BUILD)/cells_missing.txt
 	cat $(CASE_BUILD)/*.txt
+
+# SKEW SCHEDULE
+# The schedule's table for the documents, from the clock measurement of make checks; RUN_NAME names
+# the run whose database was measured, as in RUN_NAME='run 27'.
+RUN_NAME ?=
+
+doc/skew_schedule.rst: $(CHECK_BUILD)/clocks.csv $(CHECK_SCHEDULE) scripts/skew_schedule_table.py scripts/check_clocks.py
+	test -n "$(RUN_NAME)" || { echo "RUN_NAME names the run of $(CHECK_BUILD)/clocks.csv, as in RUN_NAME='run 27'"; exit 1; }
+	python3 scripts/skew_schedule_table.py --run "$(RUN_NAME)" --output $@ $(CHECK_BUILD)/clocks.csv $(CHECK_SCHEDULE)
