@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_clock_eco.odb
 set block [ord::get_db_block]
 
 # FILL

@@ -17,7 +17,7 @@ FLOW_GDS  = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121
 
 .PHONY: flow-cts flow-route flow-final views
 flow-cts: $(FLOW_BUILD)/4_3_repair.odb
-flow-route: $(FLOW_BUILD)/5_3_eco.odb
+flow-route: $(FLOW_BUILD)/5_4_clock_eco.odb
 flow-final: $(FLOW_BUILD)/6_final.gds
 views: $(VIEWS_BUILD)/frq_slow.lib $(VIEWS_BUILD)/frq_fast.lib
 
@@ -59,10 +59,18 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_3_eco_apply.log flow/eco_apply.tcl
 
+# CLOCK ECO ON THE ROUTED DATABASE
+# Group landings and port-register spread measured on extracted parasitics and moved by flavour
+# swaps of the clock buffers, guarded by setup and hold (flow/clock_eco.tcl).
+stage_inputs_clock_eco = $(FLOW_BUILD)/5_3_eco.odb flow/clock_eco.tcl flow/skew_schedule.tcl flow/vt_swap.tcl flow/hold_chain.tcl $(BACKEND_COMMON)
+
+$(FLOW_BUILD)/5_4_clock_eco.odb: $(FLOW_STAMPS)/clock_eco.sha
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_4_clock_eco.log flow/clock_eco.tcl
+
 # FILL, NETLIST, PARASITICS AND GDS
 # The generated layer technology names its LEFs relative to the DEF's folder, so it is written
 # there, and the cells stay instances in the stream.
-stage_inputs_final = $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl flow/layout_image.py $(BACKEND_COMMON)
+stage_inputs_final = $(FLOW_BUILD)/5_4_clock_eco.odb flow/final.tcl flow/layout_image.py $(BACKEND_COMMON)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
