@@ -341,13 +341,13 @@ Arrangement
 
                  north edge: ring (west corner), mesh_out (middle), test (east)
    +-------------------------------------------------------------------------------------------+
-   | [T0 MY][ch][T1 R0] [K0]  | mesh stage 2 | [R0 MY][ch][R1 R0][R2 MY][ch][R3 R0]    link_tx |
-   | host_req regs, skid, key |              | replay macros, 84 µm tall             registers |
- W | walker            [K1]   |   corridor   |                                        and pins | E
-   | window CAM, issue        |    40 µm     | [R4 256x64], correction                         |
-   | host_rsp regs, response  |              | replay flit registers,                          |
-   |                          |              | packer, receive buffer                  link_rx |
-   |                          | mesh stage 1 |                                            pins |
+   | [T0 MY][ch][T1 R0] [K0]  | mesh stage 2 | [R0 MY][ch][R1 R0][R2 MY][ch][R3 R0]    link_rx |
+   | host_req regs, skid, key |              | replay macros, 84 µm tall                  pins |
+ W | walker            [K1]   |   corridor   |                                             ack | E
+   | window CAM, issue        |    40 µm     | correction, replay flit registers       link_tx |
+   | host_rsp regs, response  |              | packer, receive buffer                registers |
+   |                          |              | [R4 256x64] under R1                   and pins |
+   |                          | mesh stage 1 |                                                 |
    +-------------------------------------------------------------------------------------------+
                  south edge: clocks and resets, mesh_in (both beside the corridor)
 
@@ -370,13 +370,18 @@ We placed the macros from the data flow of the two 512-bit buses and of the link
   pairs. In each pair the west macro is mirrored (MY) and the east one is not, so that
   the pair's pin edges face one channel of 8.1 µm. The band stands 17.28 µm from the core's
   east edge, which leaves 15.1 µm of rows (taps need 14 µm) between slot 3's halo and the
-  edge. The ``link_tx_flit`` registers stand there, each in the row nearest its pin, with
-  the port buffers beside them. Run 27 had 8.7 µm there, too short for rows, so the output
-  buffers stood up to 40 µm south of their pins behind the band, and ``link_tx_flit`` missed
-  output setup by 158.5 ps at SS.
-- The 256x64 check macro sits under the first pair. Correction and the replay flit
-  registers lie south of the band, and the receive buffer lies beside the ``link_rx`` pins
-  in the south-east.
+  edge, where the ``link_rx`` port buffers stand beside their pins.
+- ``link_tx`` takes the east edge's lower half, south of the band, and its flit registers
+  stand in the rows along that edge, each in the row nearest its pin, with the port buffers
+  beside them. From there the write data reach both channels' south mouths without crossing
+  a macro. Run 27 had its ``link_tx`` pins behind the band with 8.7 µm of rowless strip, so
+  the output buffers stood up to 40 µm south of their pins and ``link_tx_flit`` missed output
+  setup by 158.5 ps at SS. With the registers in the strip behind the band (run 30) every
+  net of theirs crossed slot 3 on M6, and global route overflowed there.
+- The 256x64 check macro sits under the first pair. Against the south edge (run 33) it drew
+  the demand to the corridor's south end and to its own pin side, and the first global route
+  did not end. Correction and the replay flit registers lie south of the band, between the
+  channel mouths.
 - The two tracker macros are stacked against the corridor's west side in the north half,
   unmirrored, so that their pins face west toward issue. There they stand in the band whose
   horizontal M4 traffic the replay band already stops. Beside the corridor in the south half
@@ -412,17 +417,17 @@ Pins
      - M4, M6
      - 546
    * - east, upper half
-     - ``link_tx_``
+     - ``link_rx_``
      - M4, M6
-     - 523
+     - 525
    * - east, middle
      - ``link_ack_``, ``link_replay_``
      - M4, M6
      - 18
    * - east, lower half
-     - ``link_rx_``
+     - ``link_tx_``
      - M4, M6
-     - 525
+     - 523
    * - south, middle
      - ``mesh_in_``, ``clk_link``, ``clk_mesh``, ``rst_link_n``, ``rst_mesh_n``
      - M5, M7

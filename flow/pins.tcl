@@ -9,6 +9,9 @@ lassign [corridor_span] corridor_left corridor_right
 
 # PIN GROUPS
 # edge and span along it in um, then the port name patterns
+# link_tx lies south of the replay band, beside the rows of its flit registers and next to the
+# channel mouths of the replay write data. North of it (run 30) every net of the flit registers
+# crossed slot 3 on M6, and global route overflowed there (729 of 1,001 on M6).
 # The two clock ports have groups of their own, 3 um apart: placed one track apart in one group
 # (run 25), their root wires, which carry the tree's double-spacing rule, kept the router's last
 # marker (M5 spacing between clk_link and clk_mesh at the south edge) through all 64 passes.
@@ -16,9 +19,9 @@ set pin_groups [list \
   left   [expr { 0.58 * $die_height }] [expr { 0.96 * $die_height }] {host_req_*} \
   left   [expr { 0.44 * $die_height }] [expr { 0.56 * $die_height }] {walk_*} \
   left   [expr { 0.04 * $die_height }] [expr { 0.42 * $die_height }] {host_rsp_*} \
-  right  [expr { 0.58 * $die_height }] [expr { 0.96 * $die_height }] {link_tx_*} \
+  right  [expr { 0.58 * $die_height }] [expr { 0.96 * $die_height }] {link_rx_*} \
   right  [expr { 0.44 * $die_height }] [expr { 0.56 * $die_height }] {link_ack_* link_replay_*} \
-  right  [expr { 0.04 * $die_height }] [expr { 0.42 * $die_height }] {link_rx_*} \
+  right  [expr { 0.04 * $die_height }] [expr { 0.42 * $die_height }] {link_tx_*} \
   bottom [expr { $corridor_left + 2 }] [expr { $corridor_right - 2 }] {mesh_in_*} \
   bottom [expr { $corridor_right + 2 }] [expr { $corridor_right + 4 }] {clk_link} \
   bottom [expr { $corridor_right + 7 }] [expr { $corridor_right + 9 }] {clk_mesh} \

@@ -153,8 +153,9 @@ proc place_transmit_registers { registers left right top report } {
 }
 
 # LINK_TX REGISTERS BY THEIR PINS
-# Each link_tx_flit register goes into the free slot nearest its port's height in the rows between
-# the replay band and the east edge, every other slot, so that the port buffer has room beside it.
+# Each link_tx_flit register goes into the free slot nearest its port's height in the rows along
+# the east edge, as wide as the strip east of the replay band, every other slot, so that the port
+# buffer has room beside it.
 proc place_registers_by_pins { registers port report } {
   set block [ord::get_db_block]
   set width [um [[[lindex $registers 0] getMaster] getWidth]]
@@ -230,8 +231,8 @@ proc place_registers_by_pins { registers port report } {
     $placed $port $left $right $farthest]
 }
 
-# FLOW_TRANSMIT_PLACE=3 places the link_tx_flit registers beside their pins, between the replay
-# band and the east edge (above).
+# FLOW_TRANSMIT_PLACE=3 places the link_tx_flit registers beside their pins, along the east edge
+# (above).
 # FLOW_TRANSMIT_PLACE=1 turns this on; by default the placer places these registers freely.
 # FLOW_TRANSMIT_PLACE=2 places them in the corridor instead, bits 0 to 255 from y = 100 um down
 # and bits 256 to 511 below them, so that the packer's payload crosses to them north of the
