@@ -198,3 +198,72 @@ Protocol models note.
 
 The checks that cover R8 to R10 need the clock tree, which is not built yet, so they
 have not run.
+
+Closure findings
+----------------
+
+The first whole run of the frozen design (run 27) failed sign-off. Its misses were sorted into the
+classes below, each with the failing case that run 27 gave and the fix that followed. A row is
+closed only by a routed run that the sign-off command or the project's own check passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``link_tx_flit`` misses output setup by 158.5 ps at SS (6 outputs) and by 15.1 ps at FF,
+       with the worst slew of the run (0.833 ns) on the same path. Every ``link_tx`` pin lay
+       behind the replay band, the strip east of it was too short for rows, and the flit
+       registers stood west of the corridor, 110 um and more from their pins.
+     - high
+     - Trackers to the north half out of the buses' crossing, corridor 6.48 um west, band set
+       back to leave 15.1 um of rows, ``link_tx`` south of the band with its flit registers in
+       the row nearest each pin. Judged at global route (runs 30 to 34); not yet routed.
+     - runs 30 to 34 at global route; open until a routed run
+   * - C2
+     - clk_link insertion 452.9 ps (limit 350), skew outside the groups 104.2 ps (80), port
+       registers 40.7 ps (25), all six groups 19.4 to 49.1 ps off target (15), clock slew
+       93.5 ps at TT (60). The tree is set on placement estimates, and the late offsets sit on a
+       balanced latency of about 380 ps.
+     - high
+     - A clock ECO stage on the routed database moves group landings by flavour swaps guarded by
+       setup and hold (on run 27's database: replay_sram 49.1 to 19.7 ps off, skew 104.2 to
+       96.0 ps). A breakdown of the latency put 62% in the main tree's levels; a tree with fewer,
+       wider levels is the structural change under trial.
+     - make checks on a routed run; open
+   * - C3
+     - Hold at FF misses by 14.3 ps at 74 endpoints (func) and 18.2 ps at 76 (shift); hold
+       buffers are 8.08% of cell area (limit under 8%). 43% of the hold-buffer area sat on scan
+       hops between clock leaves.
+     - high
+     - Chains ordered again by clock tree after the skew schedule; 20 ps of hold margin at
+       global route for paths from ``mesh_in`` and ``scan_in``, and ``scan_in`` timed as in
+       shift mode for repair; the ECO reads its constraints after its parasitics. Run 32 carries
+       9,996 hold buffers (6.12%) at global route.
+     - run 32 at global route; sign-off open until a routed run
+   * - C4
+     - 203 pins over the 320 ps slew limit at SS, most on the ``link_tx_flit`` paths.
+     - medium
+     - Follows C1; the ECO stage repairs what is left by swaps.
+     - open until a routed run
+   * - C5
+     - Global-route repair meets setup before legalization and loses it after (runs 15 and 18:
+       -78.3 and -226.3 ps, cells moved up to 78 um). Run 32 shows the cause: wire buffers put over
+       the replay band on the ``link_rx`` nets, moved 40 to 47 um out of it.
+     - medium
+     - Not fixed. The final whole global route of run 32 reads -39.3 ps after the round's
+       -252.4 ps; a route of ``link_rx`` down the row strip is the next step.
+     - run 32 (moves listed by the stage)
+   * - C6
+     - IR drop VDD 1.97% (limit 2%) with little margin; any floorplan change moves macros and
+       straps.
+     - medium
+     - The redrawn floorplan keeps the core grid and its M9 straps, so the bump map is unchanged
+       (checked on run 30's grid); the tracker banks get their own M7 straps, since no core M7
+       strap crosses them in the north half.
+     - sign-off's ir check on a routed run; open

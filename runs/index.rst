@@ -39,6 +39,11 @@ run   description                        stage       WNS (ps)    TNS (ps)    hol
 27    make signoff in one go             final [16]  -158.5      -366.6      -14.3    0         0       79,696       12,869 um2
 28    run 25, ECO after parasitics       final [17]  -171.7      -171.7      -16.6    0         1       75,944       12,533 um2
 29    transmit registers in corridor     place [18]  -21.8       -21.8       \-       \-        \-      \-           \-
+30    east half redrawn, regs by pins    groute[19]  \-          \-          \-       1,001     \-      \-           12,145 um2
+31    run 30, chains by clock tree       groute[19]  \-          \-          \-       \-        \-      \-           12,030 um2
+32    link_tx south of the band          groute[20]  -39.3       -79.2       -105.8   0         \-      \-           12,475 um2
+33    run 32, check macro at south edge  repair[21]  0.0         0.0         0.0      631       \-      \-           11,877 um2
+34    run 33, free placement             repair[21]  -67.8       -191.2      0.0      142       \-      \-           12,096 um2
 ====  =================================  ==========  ==========  ==========  =======  ========  ======  ===========  ================
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:
@@ -101,6 +106,16 @@ is run 25's router count, since no wire changed.
 [18] Run 29 placed the transmit flit registers in the corridor (``FLOW_TRANSMIT_PLACE=2``); its
 figures are the placement stage's, and its first global route had not ended after 2 h 3 min and
 was stopped.
+[19] Runs 30 and 31 redrew the east half (trackers to the north half, corridor 6.48 um west,
+a row strip east of the replay band, ``link_tx_flit`` registers beside their pins behind the band);
+the overflow is that of a 3-iteration global route of the repair database, and their stages' own
+global routes did not end and were stopped (see "Runs 30 to 34: east half redrawn, judged at
+global route"); area is the repair stage's.
+[20] Run 32 moved ``link_tx`` south of the band; figures are the global-route stage's after its
+final whole route (hold on global-route parasitics), and the router was started on it and stopped
+before its end.
+[21] Figures of the repair stage; overflow from a 3-iteration global route of its database. Run
+33's stage global route did not end.
 
 
 History

@@ -71,10 +71,10 @@ repair hold (ps)         -31.6      -45.8      met        met        met        
 hold buffers at repair   6,794      6,835      6,915      5,060      4,554      4,590      5,559
 cell area (um2)          12,162.0   12,145.0   12,274.0   12,029.7   11,928.8   11,876.9   12,095.8
 short route overflow     151        1,001      383        \-         356        631        142
-stage's global route     0 [1]      not ended  \-         not ended  [2]        [2]        \-
+stage's global route     0 [1]      not ended  \-         not ended  0 [2]      not ended  \-
 =======================  =========  =========  =========  =========  =========  =========  =========
 
-[1] After 16 extra iterations. [2] See below.
+[1] After 16 extra iterations. [2] After 22 extra iterations.
 
 Run 30's short route overflowed over slot 3 and the strip east of it (x = 210 to 230 um,
 y = 90 to 170 um, 729 of its 1,001 on M6). The nets there are the flit registers' own: the replay
@@ -103,7 +103,81 @@ The power grid's M9 straps, and with them the bump feed points, are those of run
 script run on run 30's grid gave the same 324 VDD and 405 VSS points as the sign-off
 configuration.
 
+Run 32 through the global-route stage
+=====================================
+
+Run 32's stage ran in 43 min on 4 threads (10:52 to 11:35). Its first route ended with no
+overflow after 22 extra iterations (1.205e6 um), and so did the final whole route after the repair
+rounds (1.218e6 um). Run 33's first route had run 80 extra iterations and taken the non-default
+rule off two clock nets when it was stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - global-route stage figure
+     - run 32
+     - run 27
+   * - first route, setup at SS
+     - -202.2 ps (1,022 endpoints)
+     - -201.5 ps (888)
+   * - first route, hold at FF
+     - -113.9 ps (2,253)
+     - -64.0 ps (2,868)
+   * - after round 1
+     - setup -201.2 ps (58), hold -17.8 ps (3)
+     - setup -122.6 ps (49), hold -28.6 ps (13)
+   * - after round 2
+     - setup -252.4 ps (37), hold met
+     - setup -62.6 ps (3), hold met
+   * - after the final whole route
+     - setup -39.3 ps (4), hold -105.8 ps (729), clk_mesh hold -5.9 ps (296)
+     - setup -222.2 ps (72), hold -29.5 ps (385)
+   * - hold buffers added at this stage
+     - 5,457 (after 605 and 3 swaps)
+     - 8,067 in round 1
+   * - hold buffers in all
+     - 9,996 cells, 763.6 um2, 6.12% of cell area
+     - 15,100 cells, 8.08% (final database)
+   * - standard-cell area
+     - 12,475.0 um2
+     - 12,869.2 um2 (final database)
+
+The worst setup paths after the final route run from the receive unit's output select into the
+response unit's slot data (-39.3 ps) and from the packer's data select into ``link_tx_flit[396]``
+(-18.1 ps). The final route's hold figure rests on global-route parasitics: the same database
+with placement estimates, the constraints read after them and scan_in timed as in shift mode
+(a scratch session) meets hold at FF and misses setup by 29.4 ps at 5 endpoints. Run 27 had the
+same gap (round 2 met hold, its final route read -29.5 ps), and its routed sign-off read
+-14.3 ps.
+
+The legalizer still moves the round's wire buffers a long way (repair that legalization undoes).
+Round 1's largest moves are wire buffers that the repair put over the replay band, on the nets
+from the ``link_rx`` pins behind the band to the receive unit, for example
+
+.. code-block:: text
+
+   46.76 um  BUFx12_ASAP7_75t_R   from 182.14 162.00 to 136.73 160.65  wire22901
+   46.06 um  BUFx12_ASAP7_75t_R   from 184.09 162.00 to 227.99 159.84  wire22392
+   40.18 um  BUFx16f_ASAP7_75t_R  from 180.41 114.75 to 179.93  75.06  wire22371
+
+Round 2's setup after legalization (-252.4 ps) is that loss. The hold chains moved at most
+10.5 um. The final whole route recovered most of it, but the cause stands: ``link_rx`` now crosses
+the band, where no buffer can stand.
+
+What it decided
+===============
+
+The floorplan of run 32 is kept: trackers in the north half, ``link_tx`` south of the band with
+its flit registers beside their pins, ``link_rx`` behind the band with its port buffers in the
+strip, the check macro under the first pair, and chains ordered by clock tree. It is the only
+redrawn floorplan whose global route ended, its repair stage met setup and hold with 33% fewer
+hold buffers than run 27, and its final global route's setup is 183 ps better than run 27's.
+Open: the ``link_rx`` wire buffers over the band, and the hold figure of the final global route.
+
 What was not run
 ================
 
-No detailed route, ECO or sign-off run has been made on any of these floorplans.
+No detailed route, ECO or sign-off run has been completed on any of these floorplans. Run 32's
+database went into the router at 12:44; it had to be stopped before its end for this session's
+landing, and its progress is given in the run table.
