@@ -165,6 +165,50 @@ Round 2's setup after legalization (-252.4 ps) is that loss. The hold chains mov
 10.5 um. The final whole route recovered most of it, but the cause stands: ``link_rx`` now crosses
 the band, where no buffer can stand.
 
+The clk_link tree on run 31's placement
+=======================================
+
+Two structural forms of the clk_link tree were tried on run 31's placement, stages cts, skew and
+repair in a folder of their own (scratch, not in the flow). The stock tree clusters the 801 clock
+gate copies in fours, which gives 201 clusters under four binary levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (SS, placement parasitics)
+     - stock, run 31
+     - gate clusters of 12 within 40 um
+     - 16 taps from one root buffer
+   * - cts stage, balanced mean / spread / max (ps)
+     - 349.4 / 87.3 / 384.8
+     - 337.9 / 85.5 / 383.0
+     - 403.4 / 103.4 / 461.0
+   * - skew stage, balanced mean / spread (ps)
+     - 362.7 / 93.7
+     - 355.4 / 90.2
+     - \-
+   * - insertion at the skew stage (ps)
+     - 405.7
+     - 396.3
+     - \-
+   * - repair, setup / hold at FF
+     - -20.6 ps / met
+     - -12.6 ps / -2.2 ps (33)
+     - \-
+   * - hold buffers at repair
+     - 5,060
+     - 5,492
+     - \-
+
+Clusters of 12 gates took one level out of the gate tree (10.0 cells a path against 11.2) for
+9.4 ps of insertion, and the wider fan-outs gave most of the level back. The tap tree built its
+own root buffer beside each tap and balanced the trunk with delay buffers, 54 ps later than the
+stock tree. Neither is in the flow. The latest sinks, at about 383 ps in every form, are ungated
+registers on the register tree: on the 99th-percentile sink a leaf buffer at (11, 20) um is fed
+over about 106 um of wire without a repeater from its parent at (83, 53) um, and that one stage
+costs 124 ps. That stage is the next structural target.
+
 What it decided
 ===============
 
