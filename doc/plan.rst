@@ -540,6 +540,13 @@ skew stage reports the target and the latency reached for each group.
      - the hazard match and issue decision take the time that the capture groups leave
      - +20
 
+The schedule is applied on placement estimates. On the routed database a clock ECO stage measures
+every group and the port registers on the extracted wires and moves them by flavour swaps of the
+clk_link buffers, keeping a swap only where setup and hold get no worse. The achieved latencies are
+in the skew schedule table, which ``make checks`` measures and a script writes. Note that the late
+groups put the insertion delay at the balanced latency plus 40 ps, so the specification's 350 ps
+needs a balanced tree of about 310 ps; the routed trees so far are about 380 ps (run 27).
+
 Timing budgets
 ==============
 
