@@ -112,8 +112,8 @@ the overflow is that of a 3-iteration global route of the repair database, and t
 global routes did not end and were stopped (see "Runs 30 to 34: east half redrawn, judged at
 global route"); area is the repair stage's.
 [20] Run 32 moved ``link_tx`` south of the band; figures are the global-route stage's after its
-final whole route (hold on global-route parasitics), and the router was started on it and stopped
-before its end.
+final whole route (hold on global-route parasitics); the router was started on it and stopped after
+two passes (22,001 and 2,866 markers).
 [21] Figures of the repair stage; overflow from a 3-iteration global route of its database. Run
 33's stage global route did not end.
 

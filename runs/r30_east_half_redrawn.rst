@@ -223,5 +223,22 @@ What was not run
 ================
 
 No detailed route, ECO or sign-off run has been completed on any of these floorplans. Run 32's
-database went into the router at 12:44; it had to be stopped before its end for this session's
-landing, and its progress is given in the run table.
+global route went into the router (flow/droute.tcl, 10 threads) at 12:44, and the router was
+stopped at 14:14 after two passes, so that the work could land; its database was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - router pass
+     - run 32
+     - run 27
+   * - first, markers
+     - 22,001 (34 min, 1.049e6 um of wire)
+     - 22,021
+   * - second, markers
+     - 2,866 (50 min)
+     - 2,528
+
+The peak resident set was 34.0 GB. Not run: the rest of the router, the ECO and clock ECO stages,
+GDS, the sign-off command, make checks and the scan shift simulation on this floorplan.
