@@ -117,8 +117,10 @@ module frq_receive (
   assign load = head_ready && (!out_valid || cpl_ready);
   assign last = head_kind || ((slot_left & ~slot_first) == 4'd0);
 
-  // A header flit without a valid slot is freed at once.
-  assign skip_head = head_valid && !head_kind && (slot_left == 4'd0);
+  // A header flit without a valid slot is freed once the output register is empty or
+  // frees its own entry. Entries are then freed in ring order, and the credit of a
+  // skipped flit never names an entry behind the write pointer that is still held.
+  assign skip_head = head_valid && !head_kind && (slot_left == 4'd0) && (!out_valid || free_out);
   assign advance = (load && last) || skip_head;
 
   assign handoff = out_valid && cpl_ready;

@@ -21,13 +21,13 @@ module frq_window #(
   // ENTRIES
   logic [WINDOW_DEPTH-1:0] valid;
   logic [23:0]             entry_key [WINDOW_DEPTH];
-  logic [WINDOW_DEPTH-1:0] chosen;      // decoded next_index
+  logic [WINDOW_DEPTH-1:0] chosen;      // decoded next_index while an entry is free
   logic [WINDOW_DEPTH-1:0] freeing;
   logic [WINDOW_DEPTH-1:0] hits;
 
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      chosen[i] = (next_index == 7'(i));
+      chosen[i] = ready & (next_index == 7'(i));
       freeing[i] = free_valid & (free_index == 7'(i));
       hits[i] = valid[i] & (entry_key[i] == key);
     end
@@ -43,7 +43,9 @@ module frq_window #(
   end
 
   // The free entry takes the waiting key on every cycle, so an allocation sets only its
-  // valid bit and the late issue decision reaches no key register.
+  // valid bit and the late issue decision reaches no key register. A full window names
+  // no entry: its failed search returns all ones, which at a depth of 128 is the last
+  // entry, a write in flight.
   for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_entry
     logic        key_clk;
     logic [23:0] stored;
