@@ -21,11 +21,23 @@ clk_ring     200 MHz     the register ring's clock
 
 - The three clocks may be asynchronous to each other. The block has its own
   synchronizers for the only crossing, between the ring node and its registers.
-- Inside the block, ``clk_link`` reaches its registers with at most 350 ps of insertion
-  delay, and ``clk_mesh`` with at most 350 ps and 80 ps of skew, to match the
-  neighbours' mesh stages. The tree of run 07 does not meet the first limit yet: its
-  ``clk_link`` registers see 312 to 397 ps, scheduled groups included, at SS with
-  placement parasitics. ``clk_mesh`` sees 244 to 263 ps.
+- Inside the block the limits are 350 ps of insertion delay on ``clk_link``, offsets
+  included, 350 ps of insertion and 80 ps of skew on ``clk_mesh`` to match the
+  neighbours' mesh stages, and port registers within 25 ps of their mean arrival on
+  ``clk_link`` and 20 ps on ``clk_mesh``. Run 27, the last whole run, measured the
+  figures below on its final database with extracted parasitics at SS. The two
+  ``clk_link`` limits are not met.
+
+  ========================================= ======== ========
+  figure                                    limit    run 27
+  ========================================= ======== ========
+  ``clk_link`` insertion, offsets included  350 ps   452.9 ps
+  ``clk_link`` port registers from mean     25 ps    40.7 ps
+  ``clk_mesh`` insertion                    350 ps   269.9 ps
+  ``clk_mesh`` skew                         80 ps    26.6 ps
+  ``clk_mesh`` port registers from mean     20 ps    18.7 ps
+  ========================================= ======== ========
+
 - Each reset is active low, may be asynchronous to its clock, and must be held low for
   at least 4 cycles of its clock. The block synchronizes it in its own domain.
 - At power-up all three resets must be held low together for at least 4 ``clk_ring``
@@ -40,11 +52,11 @@ clk_ring     200 MHz     the register ring's clock
 Port timing
 ===========
 
-Budgets count from the mean clock arrival at the block's port registers, which are
-balanced within 25 ps of their mean on ``clk_link`` and 20 ps on ``clk_mesh``. The
-outside delays below are what the chip may use. Every input may also change right after
-the edge (minimum delay 0), and every output is assumed to drive a BUFx4_ASAP7_75t_R
-input with 5 fF, and to be driven by a BUFx4_ASAP7_75t_R.
+Budgets count from the mean clock arrival at the block's port registers. The limits on
+their spread around that mean, and the spread measured, are given under Clocks and
+resets. The outside delays below are what the chip may use. Every input may also change
+right after the edge (minimum delay 0), and every output is assumed to drive a
+BUFx4_ASAP7_75t_R input with 5 fF, and to be driven by a BUFx4_ASAP7_75t_R.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +103,8 @@ The link layer must:
   fourth ``clk_link`` edge after reset, and return exactly one credit for each sequence
   number that it receives, never one for a flit that it discarded and will receive again
   by replay
+- be able to grant at least 5 transmit credits, because a group of four writes starts
+  only with 5 and the transmitter otherwise stops for good
 - acknowledge cumulatively on ``link_ack_``, and ask for a replay on ``link_replay_``
   only from a sequence number that it has not acknowledged
 - drop a replayed flit whose sequence number it has already acknowledged, which the
@@ -106,6 +120,12 @@ The link layer must:
 A write and a later read of the same line are ordered by the block. The link and fabric
 may reorder anything else, including two reads of one line and a read followed by a
 write of one line.
+
+The round trip between ``link_tx`` and ``link_rx`` limits the write rate. Writes in
+flight are limited to WINDOW_DEPTH, and a window entry lives the round trip plus
+8 cycles, so sustained writes stay at or below WINDOW_DEPTH / (round trip + 8) per
+cycle. At depth 64 a read, read, write mix falls below one request per cycle for a
+round trip beyond about 184 cycles, to about 747 requests per 1000 cycles at 249.
 
 Table walker
 ============
@@ -140,9 +160,8 @@ Mesh bus
 ========
 
 The block passes ``mesh_in_`` to ``mesh_out_`` through exactly two ``clk_mesh`` register
-stages, so the neighbour sees a latency of two cycles. The data registers load only with
-a valid word, and ``mesh_out_data`` has no meaning while ``mesh_out_valid`` is 0.
-``rst_mesh_n`` clears the valid bits alone.
+stages, so the neighbour sees a latency of two cycles. ``mesh_out_data`` has no meaning
+while ``mesh_out_valid`` is 0. ``rst_mesh_n`` clears the valid bits alone.
 
 Test
 ====

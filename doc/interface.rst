@@ -247,7 +247,8 @@ unless a link reset comes first (see Resets). Responses leave in the order in wh
 their completions are processed, not in request order, and the host matches them by
 ``host_id``. A request that ends with status 2 or 3 is answered by the block itself and
 sends nothing to the link. Its response waits in a two-entry error-response queue and
-takes ``host_rsp`` after at most one further response from a completion.
+takes ``host_rsp`` after at most one further completion response, not counting one
+already offered on ``host_rsp``.
 
 Translation
 ===========
@@ -317,8 +318,9 @@ Translation sweep
 A sweep writes valid = 0 into both ways of all 256 sets, one set per cycle. It runs
 after every link reset, and after a write of 1 to ``CONTROL.FLUSH`` once the requests
 already accepted have left the translation and issue stages. From the FLUSH write until
-the sweep ends, the wait for those requests included, ``host_req_ready`` is 0 and
-``STATUS.SWEEP_BUSY`` is 1. Requests accepted before ``host_req_ready`` fell use the old
+the sweep ends, the wait for those requests included, ``host_req_ready`` is 0.
+``STATUS.SWEEP_BUSY`` is 1 while a FLUSH waits and during every sweep, the one after a
+link reset included. Requests accepted before ``host_req_ready`` fell use the old
 translations, and every later request walks again. A FLUSH write while a flush waits or
 a sweep runs is ignored.
 
@@ -354,8 +356,9 @@ in cycle ``c``:
 
 An isolated request on the host port in cycle 0 has its header on ``link_tx_flit`` in
 cycle 6. A request whose header flit waits behind a write's data flit leaves in cycle 7.
-Without contention (translation hit, no window match, credits and free tags) no request
-takes longer than 7 cycles from the host port to its header flit.
+Without contention (translation hit, no window match, credits, free tags and no earlier
+flit waiting for ``link_tx``) no request takes longer than 7 cycles from the host port to
+its header flit.
 
 Transmit protocol
 =================
@@ -395,7 +398,9 @@ returns exactly one credit for each sequence number that it receives.
 A group of one header flit and ``w`` data flits starts only when at least ``1 + w``
 credits are available and the unacknowledged flits plus ``1 + w`` are at most 255.
 No more than 255 flits are ever unacknowledged, so the sequence number of a new flit
-never equals that of an unacknowledged one.
+never equals that of an unacknowledged one. A group holds up to four writes, so the link
+layer must be able to grant at least 5 transmit credits, or the transmitter can stop for
+good.
 
 Acknowledge
 -----------
@@ -416,7 +421,7 @@ adds one to REPLAYS. For a request in cycle ``t``:
 
 - a group whose header flit is sent by cycle ``t + 2`` is finished, its data flits
   included, and no header flit of a new group is sent after cycle ``t + 2`` until the
-  replay ends
+  replay ends (for a request that restarts a replay, ``t`` counts from that request)
 - the first replayed flit is sent by cycle ``t + 24``
 - idle cycles may separate replayed flits, and after the replay new flits continue from
   the next sequence number
@@ -424,7 +429,8 @@ adds one to REPLAYS. For a request in cycle ``t``:
 A replay request during a replay restarts the replay from its own ``s``. The flits of
 the earlier replay that are already in the output register and the correction registers
 may still be sent, in cycles ``t + 1`` and ``t + 2``, and the flits from ``s`` onward then
-follow in full.
+follow in full. An uncorrectable flit that the restart finds in the correction registers
+stops the transmitter as described below, even when the new replay starts after it.
 
 An acknowledge during a replay frees the flits that it covers but does not shorten the
 replay. If it covers flits that the replay has not reached yet, the replay still sends
@@ -442,14 +448,16 @@ by the parity of its syndrome:
 - even and nonzero: uncorrectable
 
 Each replayed flit with at least one single-error slot adds one to ECC_CORRECTED,
-however many of its slots were corrected. Every single and double error is handled as
-above. A triple error whose syndrome is odd is taken as a single error, so the flit is
-sent with wrong data and counted as corrected. This is a known limit of the code.
+however many of its slots were corrected. So does a single-error flit read right
+behind an uncorrectable one, although it is not sent. Every single and double error is
+handled as above. A triple error whose syndrome is odd is taken as a single error, so
+the flit is sent with wrong data and counted as corrected. This is a known limit of the
+code.
 
 A flit with an uncorrectable slot is not sent, and neither is any flit after it. The
 transmitter stops, ``link_tx_valid`` stays 0 until a link reset, and
-``STATUS.REPLAY_FATAL`` is set. When the replay starts at that flit, no flit is sent
-after cycle ``t + 8``.
+``STATUS.REPLAY_FATAL`` is set. Replay requests are then ignored and not counted in
+REPLAYS. When the replay starts at that flit, no flit is sent after cycle ``t + 8``.
 
 Receive protocol
 ================
@@ -485,9 +493,14 @@ Completions leave the buffer through an output register. With ``host_rsp_ready``
 a data flit that arrives in cycle ``n`` at an empty buffer is processed in cycle
 ``n + 2``, its credit is given in cycle ``n + 3``, and its tag can be taken by a request
 that issues in cycle ``n + 4``. The credit of a header flit is given in the cycle after
-its last completion is processed. When two buffer slots are freed in one cycle the
-second credit follows one cycle later, so no credit returns more than 4 cycles after
-its flit or after the last completion of a header flit.
+its last completion is processed. A header flit whose four slot valid bits are 0 is
+freed in the cycle in which it is at the head of the buffer and the output register is
+empty or hands on the last completion of the flit before it, and its credit is given in
+the next cycle. Credits are given one per cycle in the order in which slots are freed.
+When the flit before it is freed in the same cycle, that credit goes first and the
+empty header flit's credit waits one cycle in the count, as does any credit behind it.
+Once the 8 credits owed after reset have been given, no credit returns more than 4 cycles
+after its flit or after the last completion of a header flit.
 
 Completions are processed one per cycle in arrival order. A completion whose tag is not
 held by an issued request is dropped, adds one to STRAY_COMPLETIONS and produces no
@@ -521,9 +534,10 @@ on ``ring_out`` when the access is done in the ``clk_link`` domain. Its data is 
 register value for a read and 0 for a write. Only one access is outstanding at a time,
 from the request's arrival until its response has left. A request for this block that
 arrives while one is outstanding is answered one cycle later with status 1 (busy) and
-data 0, and is not performed. When a forwarded packet or a busy answer and a finished
-response meet in one cycle, the forwarded packet or busy answer goes first and the
-response waits in its register.
+data 0, and is not performed. A request that arrives in the cycle in which the previous
+response leaves is taken, not answered busy. When a forwarded packet or a busy answer
+and a finished response meet in one cycle, the forwarded packet or busy answer goes
+first and the response waits in its register.
 
 The ring node passes each access to the ``clk_link`` domain over a four-phase handshake:
 
@@ -550,10 +564,10 @@ address name              access content
 ======= ================= ====== ============================================================
 0x00    ID                RO     32'h4652_5101
 0x01    CONTROL           RW     bit 0 FLUSH: a write of 1 starts the translation sweep. It clears itself and reads 0
-0x02    STATUS            RO     bit 0 REPLAY_FATAL, bit 1 SWEEP_BUSY, bit 2 WALK_PENDING
+0x02    STATUS            RO     bit 0 REPLAY_FATAL, bit 1 SWEEP_BUSY (a FLUSH waits or any sweep runs), bit 2 WALK_PENDING
 0x03    ERR_INJECT        RW     bit 0 single, bit 1 double, bit 2 parity (below). Each bit reads 1 until used
 0x04    PARITY_ERRORS     RC     walks caused by a translation parity error
-0x05    ECC_CORRECTED     RC     replayed flits with a corrected slot
+0x05    ECC_CORRECTED     RC     replayed flits with a corrected slot, and one read right behind an uncorrectable flit
 0x06    STRAY_COMPLETIONS RC     completions for a tag that is not held
 0x07    REPLAYS           RC     accepted replay requests
 0x08    ACCESS_ERRORS     RC     requests answered with status 2 or 3
@@ -577,12 +591,21 @@ Resets
 ======
 
 Each reset port passes through a two-flop synchronizer in its own domain, and the
-domain's logic uses the result as a synchronous reset. The domain is in reset from the
-second or third rising edge of its clock after the port falls until the second or third
-rising edge after it rises. A reset must be held low for at least 4 cycles of its clock.
-From the fourth rising edge after the port rises, every input of the domain is taken.
-While a domain is in reset, no port behind it accepts a transfer, and a reset of one
-domain leaves the other two running.
+domain's logic uses the result as a synchronous reset. Edges are counted below in rising
+edges of the domain's clock after the port changes, and the figure in parentheses
+applies when the first synchronizer flop goes metastable:
+
+- After the port falls, inputs are taken up to the second edge (third), and the ready,
+  valid and credit outputs take their reset values at the third edge (fourth). That
+  edge still samples the outputs of the cycle before it, so it is the last edge at which
+  a transfer can happen, and a request accepted there is aborted with the rest.
+- After the port rises, the second edge (third) is the last that loads reset values,
+  and inputs are taken from the third edge (fourth), so every input is taken from the
+  fourth edge.
+
+From the fourth edge (fifth) after the port falls until inputs are taken again, no port
+behind the domain accepts a transfer. A reset must be held low for at least 4 cycles of
+its clock, and a reset of one domain leaves the other two running.
 
 At power-up all three resets must be held low together for at least 4 ``clk_ring``
 cycles (20 ns). The synchronizers of the ring handshake and the link-side acknowledge
@@ -596,10 +619,10 @@ rst_mesh_n  The two mesh valid bits are cleared, so ``mesh_out_valid`` is 0 and 
 rst_ring_n  The ring node is cleared: ``ring_out_valid`` is 0, ``ring_in_valid`` is ignored and a waiting response is dropped. The registers keep their values. An access already passed to the link side is performed there, and its acknowledge, arriving with no access outstanding, is dropped, so the ring master gets no response for it.
 =========== ===================================================================================
 
-A request accepted in the two or three cycles after ``rst_link_n`` falls is aborted with
-the rest. The link layer resets with the block and drops the outstanding requests of
-the remote component, so a completion that still arrives after the reset finds a free
-tag and is counted as a stray.
+A request accepted up to the third rising edge after ``rst_link_n`` falls (fourth) is
+aborted with the rest. The link layer resets with the block and drops the outstanding
+requests of the remote component, so a completion that still arrives after the reset
+finds a free tag and is counted as a stray.
 
 A ring access in flight across a link reset still gets its response. If the link side
 had already performed a read, the response carries the value read, because the link
@@ -621,9 +644,8 @@ Mesh bus
 ========
 
 A word with ``mesh_in_valid`` at 1 in cycle ``n`` of ``clk_mesh`` is on ``mesh_out_data``
-with ``mesh_out_valid`` at 1 in cycle ``n + 2``, unchanged. The data registers load only
-with a valid word, so ``mesh_out_data`` keeps the last valid word while
-``mesh_out_valid`` is 0 and has no meaning then.
+with ``mesh_out_valid`` at 1 in cycle ``n + 2``, unchanged. ``mesh_out_data`` has no
+meaning while ``mesh_out_valid`` is 0.
 
 Where requests meet
 ===================
@@ -708,7 +730,8 @@ resource. "Free" means that either order is correct and a checker must accept bo
    * - an error response with the error-response queue full
      - The request waits at issue.
    * - an error response and completions waiting for ``host_rsp``
-     - The error response leaves after at most one completion's response.
+     - The error response leaves after at most one further completion response, not
+       counting one already offered on ``host_rsp``.
    * - a request answered with status 2 or 3 and a window entry of the same line
      - Free. It takes no entry, and its response may come before or after the write's.
    * - a counter event and a write clearing the counter, in one cycle

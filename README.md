@@ -40,7 +40,7 @@ a row says otherwise; TNS is the sum that the command's slack items give.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| requests accepted per 1000 cycles, workload and reads alone | at least 1000 | 1000 and 1000 | bench, commit ea9a51d |
+| requests accepted per 1000 cycles, workload (read, read, write at 160 cycles between `link_tx` and `link_rx`) and reads alone (249 cycles) | at least 1000 | 1000 and 1000 | bench, commit ea9a51d |
 | request to header flit without contention | at most 7 cycles | 7 | bench latency run, commit ea9a51d |
 | bench runs, coverage | all pass, 90% lines and branches | all pass; 99.7% lines, 99.3% branches | sign-off function checks, commit ea9a51d; bench and coverage pass again in runs 09, 23, 25 and 27 |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | commit ea9a51d; mutants pass again in runs 09, 23, 25 and 27 (28 of 30, 19 of 20) |
