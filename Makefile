@@ -19,7 +19,7 @@ all: flow-final views
 # floorplan check. The two long jobs share the machine, 6 and 8 threads.
 test:
 	$(MAKE) -j 2 bench flow-place SIGNOFF_THREADS=6
-	$(MAKE) early flow-check flow-check-case xcheck xcheck-case checks-cases
+	$(MAKE) early flow-check flow-check-case xcheck xcheck-case checks-cases bench-depth bench-depth-case
 
 lint:
 	verilator --lint-only -Wall --top-module frq $(sort $(wildcard rtl/*.sv)) tb/macros/*.sv tb/cells/*.sv

@@ -64,3 +64,49 @@ RUN_NAME ?=
 doc/skew_schedule.rst: $(CHECK_BUILD)/clocks.csv $(CHECK_SCHEDULE) scripts/skew_schedule_table.py scripts/check_clocks.py
 	test -n "$(RUN_NAME)" || { echo "RUN_NAME names the run of $(CHECK_BUILD)/clocks.csv, as in RUN_NAME='run 27'"; exit 1; }
 	python3 scripts/skew_schedule_table.py --run "$(RUN_NAME)" --output $@ $(CHECK_BUILD)/clocks.csv $(CHECK_SCHEDULE)
+
+# BENCH AT THE DEEPEST WINDOW
+# The bench may not set the design's parameters, so the listed RTL is copied with the default
+# WINDOW_DEPTH changed and the bench top is built with the same depth. The hazards run holds
+# the full-window cases.
+BENCH_DEPTH        ?= 128
+BENCH_DEPTH_BUILD  ?= build/bench-depth
+BENCH_DEPTH_RUNS   ?= hazards
+BENCH_DEPTH_THREADS ?= 4
+BENCH_DEPTH_PATCH  ?=
+
+.PHONY: bench-depth bench-depth-case
+bench-depth:
+	rm -rf $(BENCH_DEPTH_BUILD)
+	mkdir -p $(BENCH_DEPTH_BUILD)/rtl
+	cp $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(BENCH_DEPTH_BUILD)/rtl/
+	sed -i -E 's/(parameter int +WINDOW_DEPTH = )[0-9]+/\1$(BENCH_DEPTH)/' $(BENCH_DEPTH_BUILD)/rtl/frq.sv
+	grep -Eq 'parameter int +WINDOW_DEPTH = $(BENCH_DEPTH),' $(BENCH_DEPTH_BUILD)/rtl/frq.sv
+	$(if $(BENCH_DEPTH_PATCH),sed -i -f $(BENCH_DEPTH_PATCH) $(BENCH_DEPTH_BUILD)/rtl/*.sv)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_DEPTH_THREADS) \
+	  --output-groups $(BENCH_DEPTH_THREADS) --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O1' \
+	  --Mdir $(BENCH_DEPTH_BUILD)/obj -o frq_tb --top-module frq_tb -GWINDOW_DEPTH=$(BENCH_DEPTH) \
+	  $$(python3 -c 'import tomllib; print(" ".join(m for macro in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["macro"] for m in macro["model"]))') \
+	  tb/cells/*.sv $(BENCH_DEPTH_BUILD)/rtl/*.sv \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+	  > $(BENCH_DEPTH_BUILD)/build.log 2>&1 || { tail -n 20 $(BENCH_DEPTH_BUILD)/build.log; exit 1; }
+	status=0; \
+	for run in $(BENCH_DEPTH_RUNS); do \
+	  $(BENCH_DEPTH_BUILD)/obj/frq_tb +test=$$run +period_ns=1 > $(BENCH_DEPTH_BUILD)/$$run.log 2>&1; \
+	  if grep -E '^BENCH' $(BENCH_DEPTH_BUILD)/$$run.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	    && ! grep -qE 'BENCH FAIL|%Error' $(BENCH_DEPTH_BUILD)/$$run.log; then \
+	    echo "PASS test=$$run at WINDOW_DEPTH $(BENCH_DEPTH)"; \
+	  else \
+	    grep -E 'BENCH FAIL|%Error' $(BENCH_DEPTH_BUILD)/$$run.log; \
+	    echo "FAIL test=$$run at WINDOW_DEPTH $(BENCH_DEPTH)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The hazards run must fail at the deepest window when a full window still names its last
+# entry as the free one.
+bench-depth-case:
+	! $(MAKE) --no-print-directory bench-depth BENCH_DEPTH_BUILD=build/bench-depth-case \
+	  BENCH_DEPTH_PATCH=tests/cases/bench_window_full_names_entry.sed
+	grep -q "read of the last write's line in a full window" build/bench-depth-case/hazards.log

@@ -1,5 +1,7 @@
 // Self-checking top-level testbench of the frq requester.
-module frq_tb;
+module frq_tb #(
+  parameter int WINDOW_DEPTH = 64
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -24,7 +26,6 @@ module frq_tb;
   localparam int          MAX_UNACKED = 255;
   localparam int          MAX_CREDITS = 255;
   localparam int          TAGS = 256;
-  localparam int          WINDOW_DEPTH = 64;
   localparam int          HELD_WRITE_CYCLES = 1000000;   // a write completion held until the test releases it
   localparam int          MAX_REPORTED_ERRORS = 25;
   localparam int          COUNTER_LIMIT = 16'hffff;
@@ -467,6 +468,8 @@ module frq_tb;
   int            fabric_read_header_percent;
   logic          fabric_header_plan[$];   // completion kind of the next reads, 1 for a header slot
   int            rx_credits;
+  int            rx_empty_headers_left;   // header flits without a valid slot, one after each read data flit
+  logic          rx_empty_header_next;
   int            full_completion_flits;
   int            stray_flood_left;
   int            replay_flood_left;
@@ -1184,6 +1187,16 @@ module frq_tb;
     end
     if (link_in_reset || rx_credits <= 0)
       return;
+    if (rx_empty_header_next) begin
+      rx_empty_header_next = 1'b0;
+      link_rx_valid = 1'b1;
+      link_rx_kind = 1'b0;
+      link_rx_flit = draw_line();
+      for (int s = 0; s < 4; s++)
+        link_rx_flit[128*s] = 1'b0;
+      rx_credits--;
+      return;
+    end
     best_read = -1;
     best_header = -1;
     header_count = 0;
@@ -1239,6 +1252,10 @@ module frq_tb;
       link_rx_tag = entry.tag;
       link_rx_status = status;
       link_rx_flit = data;
+      if (rx_empty_headers_left > 0) begin
+        rx_empty_headers_left--;
+        rx_empty_header_next = 1'b1;
+      end
     end else if (stray_flood_left > 0) begin
       link_rx_valid = 1'b1;
       link_rx_kind = 1'b0;
@@ -1372,6 +1389,8 @@ module frq_tb;
     fabric_wait_data.delete();
     fabric_header_plan.delete();
     rx_credits = 0;
+    rx_empty_headers_left = 0;
+    rx_empty_header_next = 1'b0;
     exp_parity_errors = 0;
     exp_ecc_corrected = 0;
     exp_stray = 0;
@@ -1909,6 +1928,13 @@ module frq_tb;
       fail($sformatf("bench holds %0d completions for the write of host ID %h, expected 1", found, id));
   endfunction
 
+  // Sends a held write completion as a data flit or in a header slot
+  function automatic void fabric_route(logic [15:0] id, logic by_data);
+    for (int i = 0; i < fabric_pending.size(); i++)
+      if (fabric_pending[i].write && tag_busy[fabric_pending[i].tag] && tag_owner[fabric_pending[i].tag] == id)
+        fabric_pending[i].via_data = by_data;
+  endfunction
+
   task automatic wait_completed(input logic [15:0] id, input int limit, input string where);
     int waited;
     waited = 0;
@@ -1933,6 +1959,11 @@ module frq_tb;
     logic [15:0]  fill_ids[140];
     logic [511:0] fill_data[140];
     logic [15:0]  write_ids[140];
+    logic [15:0]  other_id;
+    logic [15:0]  last_id;
+    logic [15:0]  waiting_ids[6];
+    int           start;
+    int           delay;
     for (int i = 0; i < 8; i++)
       stream_regions.push_back(normal_region(8'(i * 29 + 9)));
     fabric_delay_read = 40;
@@ -2009,6 +2040,82 @@ module frq_tb;
       wait_idle(1000, "free and match");
       expect_captured(read_id, new_data, "read meeting the completion of a write");
     end
+
+    // a full window of held writes to one region
+    fabric_delay_write = HELD_WRITE_CYCLES;
+    fabric_write_data_percent = 100;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      fill_lines[i] = make_addr(stream_regions[0], 24'(i * 977 + 5));
+      write_ids[i] = send(fill_lines[i], 1'b1);
+    end
+    for (int i = 0; i < WINDOW_DEPTH; i++)
+      wait_sent(write_ids[i], 1000, "full window");
+    wait_cycles(20);
+    if (writes_outstanding != WINDOW_DEPTH)
+      fail($sformatf("%0d writes outstanding in the full window, expected %0d", writes_outstanding, WINDOW_DEPTH));
+
+    // a read of another line, then 8 cycles later a read of the last write's line
+    host_gap = 7;
+    other_id = send(make_addr(stream_regions[0], 24'h800000 | 24'(draw())), 1'b0);
+    last_id = send(fill_lines[WINDOW_DEPTH - 1], 1'b0);
+    wait_sent(other_id, 100, "read of another line in a full window");
+    host_gap = 0;
+    if (header_cycle_of.exists(other_id)) begin
+      start = int'(records[other_id].accept_cycle);
+      if (header_cycle_of[other_id] - start != 6)
+        fail($sformatf("read of another line in a full window left in cycle %0d after its acceptance, expected 6",
+                       header_cycle_of[other_id] - start));
+    end
+    wait_cycles(60);
+    if (header_cycle_of.exists(last_id))
+      fail($sformatf("read of the last write's line in a full window left in cycle %0d after the first read's acceptance, with that write outstanding",
+                     header_cycle_of[last_id] - start));
+
+    // the write's completion data flit at an empty buffer lets the read go
+    wait_completed(other_id, 200, "read of another line in a full window");
+    wait_cycles(20);
+    fabric_route(write_ids[WINDOW_DEPTH - 1], 1'b1);
+    fabric_release(write_ids[WINDOW_DEPTH - 1]);
+    wait_completed(write_ids[WINDOW_DEPTH - 1], 100, "last write of a full window");
+    wait_sent(last_id, 100, "read behind the last write of a full window");
+    if (header_cycle_of.exists(last_id) && completion_cycle_of.exists(write_ids[WINDOW_DEPTH - 1])) begin
+      delay = header_cycle_of[last_id] - completion_cycle_of[write_ids[WINDOW_DEPTH - 1]];
+      if (delay > 0 && delay != 7)
+        fail($sformatf("read behind the last write of a full window left %0d cycles after the write's completion, expected 7", delay));
+    end
+
+    // the window full again, six writes waiting at issue
+    write_ids[WINDOW_DEPTH - 1] = send(make_addr(stream_regions[0], 24'h400000), 1'b1);
+    wait_sent(write_ids[WINDOW_DEPTH - 1], 100, "write into the freed entry");
+    for (int i = 0; i < 6; i++)
+      waiting_ids[i] = send(make_addr(stream_regions[0], 24'h400001 + 24'(i)), 1'b1);
+    wait_cycles(40);
+    for (int i = 0; i < 6; i++)
+      if (header_cycle_of.exists(waiting_ids[i]))
+        fail($sformatf("write of host ID %h sent while every window entry held a write", waiting_ids[i]));
+
+    // a completion in a header slot for the first write frees an entry for the first waiting write
+    wait_cycles(20);
+    fabric_route(write_ids[0], 1'b0);
+    fabric_release(write_ids[0]);
+    wait_completed(write_ids[0], 100, "first write of a full window");
+    wait_sent(waiting_ids[0], 100, "write waiting at issue for a freed entry");
+    if (header_cycle_of.exists(waiting_ids[0]) && completion_cycle_of.exists(write_ids[0])) begin
+      delay = header_cycle_of[waiting_ids[0]] - completion_cycle_of[write_ids[0]];
+      if (delay != 8)
+        fail($sformatf("write waiting at issue left %0d cycles after the completion that freed an entry, expected 8", delay));
+    end
+    wait_cycles(20);
+    if (header_cycle_of.exists(waiting_ids[1]))
+      fail("second waiting write sent while every window entry held a write");
+
+    // every held write released
+    fabric_delay_write = 60;
+    fabric_write_data_percent = 10;
+    for (int i = 0; i < fabric_pending.size(); i++)
+      if (fabric_pending[i].due > 32'(cycle))
+        fabric_pending[i].due = 32'(cycle);
+    wait_idle(3000, "full window drain");
 
     // window full, then every line read back behind its write
     fabric_delay_write = 400;
@@ -2272,6 +2379,9 @@ module frq_tb;
   // RUN: COMPLETIONS
   task automatic run_completions();
     fabric_entry_t stray;
+    logic [15:0]   held_ids[12];
+    int            delivered;
+    int            answered;
     for (int i = 0; i < 8; i++)
       stream_regions.push_back(normal_region(8'(i * 13 + 5)));
     stream_regions.push_back(class_region(CLASS_POISONED, 8'd99));
@@ -2316,6 +2426,35 @@ module frq_tb;
       host_rsp_ready_percent = 100;
       wait_idle(500, "completions behind a held response");
     end
+
+    // empty header flits between read data flits while the host holds host_rsp_ready low
+    // Each empty header flit arrives behind a completion that waits for the host, and the
+    // link then sends one flit for each credit until the credits stop.
+    wait_cycles(20);
+    if (rx_credits != RECEIVE_BUFFER_FLITS)
+      fail($sformatf("%0d receive credits before the empty header flits, expected %0d", rx_credits, RECEIVE_BUFFER_FLITS));
+    host_rsp_ready_percent = 0;
+    rx_empty_headers_left = 4;
+    for (int i = 0; i < 12; i++)
+      held_ids[i] = send(make_addr(stream_regions[i % 8], 24'(draw())), 1'b0);
+    for (int i = 0; i < 12; i++)
+      wait_sent(held_ids[i], 200, "reads behind empty header flits");
+    wait_cycles(fabric_delay_read + 100);
+    if (rx_empty_headers_left != 0 || rx_empty_header_next)
+      fail("the link did not send the four empty header flits while the host held host_rsp_ready low");
+    delivered = 0;
+    for (int i = 0; i < 12; i++)
+      if (completion_cycle_of.exists(held_ids[i]))
+        delivered++;
+    note($sformatf("%0d of 12 read data flits sent while the host held host_rsp_ready low", delivered));
+    host_rsp_ready_percent = 100;
+    wait_idle(1000, "reads behind empty header flits");
+    answered = 0;
+    for (int i = 0; i < 12; i++)
+      if (!records.exists(held_ids[i]))
+        answered++;
+    if (answered != 12)
+      fail($sformatf("%0d of 12 reads answered after empty header flits under back-pressure", answered));
 
     // four write completions in one header flit under back-pressure (R4)
     fabric_delay_read = 900;
@@ -3136,6 +3275,8 @@ module frq_tb;
     fabric_write_data_percent = 10;
     fabric_read_header_percent = 0;
     rx_credits = 0;
+    rx_empty_headers_left = 0;
+    rx_empty_header_next = 1'b0;
     full_completion_flits = 0;
     stray_flood_left = 0;
     replay_flood_left = 0;

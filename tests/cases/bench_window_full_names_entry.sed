@@ -1,0 +1,1 @@
+s/chosen\[i\] = ready & (next_index/chosen[i] = (next_index/
