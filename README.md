@@ -42,10 +42,10 @@ a row says otherwise; TNS is the sum that the command's slack items give.
 |---|---|---|---|
 | requests accepted per 1000 cycles, workload (read, read, write at 160 cycles between `link_tx` and `link_rx`) and reads alone (249 cycles) | at least 1000 | 1000 and 1000 | bench, commit ea9a51d |
 | request to header flit without contention | at most 7 cycles | 7 | bench latency run, commit ea9a51d |
-| bench runs, coverage | all pass, 90% lines and branches | all pass; 99.7% lines, 99.3% branches | sign-off function checks, commit ea9a51d; bench and coverage pass again in runs 09, 23, 25 and 27 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | commit ea9a51d; mutants pass again in runs 09, 23, 25 and 27 (28 of 30, 19 of 20) |
+| bench runs, coverage | all pass, 90% lines and branches | all pass; 100% lines, 99.6% branches | sign-off function checks, commit fc8b94f |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (survivors below) | sign-off function checks, commit fc8b94f |
 | instances | about 48,000 | 51,089 at synthesis, 79,696 after routing (cells of the final database, fillers aside) | run 27 (run 25: 75,944) |
-| write-window depth | 64 to 128 | 64 | run 01 |
+| write-window depth | 64 to 128 | 64; the hazards run also passes at 128 (`make bench-depth`) | run 01; commit fc8b94f |
 | utilization after the scan swap | 48% | 48.26% (core 236.52 x 157.68 um, die 249.48 x 166.32 um) | run 07 |
 | scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the final netlist | run 27 (runs 13 to 25: pass) |
 | logic checks (size, structure, equivalence, RTL match, crossings, gate-level bench) | pass | all pass on the final netlist | runs 13, 23, 25 and 27 |
@@ -85,6 +85,11 @@ Each miss stands in `signoff/pending` with its figure. From run 27:
 - Hold buffers 8.08% of cell area (limit under 8%); the chains ordered by clock tree took the
   repair stage's hold buffers from 6,794 to 4,554 to 4,590 (runs 27, 32, 33).
 
+Mutants that sign-off's draw leaves alive (commit fc8b94f): `u_issue.issue_window[6]` and the
+`ready` term of the window's chosen entry, each stuck, change nothing at the default depth of 64
+and fail `make bench-depth` at 128, which sign-off's bench cannot build; the tracker bank 0 read
+enable stuck at 1 and the ring node's `ack_taken` stuck at 1 have no test that catches them.
+
 The history of earlier runs and findings is in `runs/index.rst`.
 
 ## Building and testing
@@ -102,6 +107,7 @@ check with its failing case. Other targets:
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`) |
 | `make xcheck` | the four-state reset check in Icarus |
+| `make bench-depth` | the bench's hazards run at a window depth of 128, which sign-off's bench cannot build |
 | `make flow-place` | synthesis through placement into `build/flow/` |
 | `make flow-final` | the whole flow to GDS (`make` also builds the hand-off views) |
 | `make checks` | the project's own checks of the clock, hold-buffer, SLVT and utilization targets |
