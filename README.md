@@ -87,8 +87,12 @@ Each miss stands in `signoff/pending` with its figure. From run 27:
 
 Mutants that sign-off's draw leaves alive (commit fc8b94f): `u_issue.issue_window[6]` and the
 `ready` term of the window's chosen entry, each stuck, change nothing at the default depth of 64
-and fail `make bench-depth` at 128, which sign-off's bench cannot build; the tracker bank 0 read
-enable stuck at 1 and the ring node's `ack_taken` stuck at 1 have no test that catches them.
+and fail `make bench-depth` at 128, which sign-off's bench cannot build. Two have no test: the
+tracker's bank 0 read enable stuck at 1 adds reads whose data no register takes, since the bank's
+output is used only in the cycle after a read of that bank, and `ack_taken` stuck at 1 at the ring
+node's response data reloads the link side's read data, which cannot change before the response
+has left. Both are equivalent by that reasoning, not by a proof: sign-off's proof did not decide
+them.
 
 The history of earlier runs and findings is in `runs/index.rst`.
 
