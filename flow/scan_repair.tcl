@@ -1,0 +1,179 @@
+# Restores the functional nets that the scan reorder of the skew stage took over, on the routed
+# database. The reorder joined each scan_out port to its chain's new last flop at the first pin,
+# seen from the flop, that it found on the port's path through buffers. Where a buffer on that
+# path also drove logic, the pin was that buffer's input, so the logic behind it lost its flop and
+# took the new last flop's output (run 35: 16 registers' next states differ from synthesis). Each
+# such pin is put back on the net of the flop that drove it in the clock-tree stage's database,
+# the port's own path is joined to the new last flop at the first pin that drives nothing else,
+# and the nets that changed are routed again.
+source flow/corners.tcl
+source flow/route_layers.tcl
+source $::env(SCAN_TCL)
+
+# Flop or port that drives a pin through buffers, by name, in a database of its own
+proc repair_source_name { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver $pin
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { ![scan_is_buffer [[$inst getMaster] getName]] } {
+      return [list [$inst getName] [[$driver getMTerm] getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc repair_sinks { net } {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# REFERENCE: THE NETLIST BEFORE THE REORDER
+set reference [odb::dbDatabase_create]
+odb::read_db $reference $build/4_1_cts.odb
+set reference_block [[$reference getChip] getBlock]
+
+read_db $build/5_3_eco.odb
+set block [ord::get_db_block]
+read_corners slow
+set_route_layers
+global_route -start_incremental
+
+# SCAN OUTPUT PATHS
+set touched {}
+set repaired 0
+set port_count 0
+foreach bterm [$block getBTerms] {
+  if { ![string match {scan_out*} [$bterm getName]] } {
+    continue
+  }
+  incr port_count
+
+  # Walk from the port while each net drives only the pin behind it
+  set load $bterm
+  set shared ""
+  while { 1 } {
+    set driver [scan_driver [$load getNet]]
+    if { $driver eq "" || [string match "*dbBTerm*" $driver] } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![scan_is_buffer [[$inst getMaster] getName]] } {
+      break
+    }
+    if { [repair_sinks [$load getNet]] > 1 } {
+      set shared $inst
+      break
+    }
+    set load [$inst findITerm A]
+  }
+  if { $shared eq "" } {
+    continue
+  }
+
+  # The pin that the reorder moved: the input of the last buffer before the flop
+  set moved [$shared findITerm A]
+  while { 1 } {
+    set driver [scan_driver [$moved getNet]]
+    set inst [$driver getInst]
+    if { ![scan_is_buffer [[$inst getMaster] getName]] } {
+      break
+    }
+    set moved [$inst findITerm A]
+  }
+  set last_net [$moved getNet]
+  set moved_inst [$moved getInst]
+
+  # The flop that drove the logic behind the shared buffer before the reorder, found from the
+  # first of those loads that the clock-tree stage's database holds
+  set source ""
+  set nets [list [$shared findITerm Y]]
+  for { set depth 0 } { $depth < 6 && $source eq "" && [llength $nets] > 0 } { incr depth } {
+    set next_nets {}
+    foreach output $nets {
+      foreach sink [[$output getNet] getITerms] {
+        if { ![$sink isInputSignal] || $sink eq $load } {
+          continue
+        }
+        set reference_inst [$reference_block findInst [[$sink getInst] getName]]
+        if { $reference_inst ne "NULL" } {
+          set source [repair_source_name [$reference_inst findITerm [[$sink getMTerm] getName]]]
+          if { $source ne "" } {
+            break
+          }
+        } elseif { [scan_is_buffer [[[$sink getInst] getMaster] getName]] } {
+          lappend next_nets [[$sink getInst] findITerm Y]
+        }
+      }
+      if { $source ne "" } {
+        break
+      }
+    }
+    set nets $next_nets
+  }
+  if { $source eq "" } {
+    error "scan repair: no load behind [$shared getName] is in the clock-tree stage's database"
+  }
+  lassign $source source_name source_pin
+  set driver [scan_driver $last_net]
+  if { [[$driver getInst] getName] eq $source_name } {
+    continue
+  }
+  set source_inst [$block findInst $source_name]
+  if { $source_inst eq "NULL" } {
+    error "scan repair: $source_name is missing"
+  }
+  set source_net [[$source_inst findITerm $source_pin] getNet]
+  if { $source_net eq "NULL" } {
+    error "scan repair: $source_name/$source_pin drives no net"
+  }
+
+  # Logic back on its own flop, the port's path on the new last flop
+  set load_net [$load getNet]
+  $moved disconnect
+  $moved connect $source_net
+  $load disconnect
+  $load connect $last_net
+  lappend touched $last_net $source_net $load_net
+  incr repaired
+  utl::report "scan repair: [$bterm getName]: [$moved_inst getName]/[[$moved getMTerm] getName] back on $source_name/$source_pin, [expr { [string match "*dbBTerm*" $load] ? [$load getName] : "[[$load getInst] getName]/[[$load getMTerm] getName]" }] on [[$driver getInst] getName]"
+}
+if { $port_count == 0 } {
+  error "scan repair: no scan_out port"
+}
+
+# ROUTE THE CHANGED NETS
+set destroyed 0
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/congestion_scan_repair.rpt
+set summary [open $build/reports/scan_repair.txt w]
+puts $summary "$repaired of $port_count scan_out paths repaired; $destroyed wires taken up"
+close $summary
+utl::report "scan repair: $repaired of $port_count scan_out paths repaired; $destroyed wires taken up"
+if { $repaired > 0 } {
+  detailed_route \
+    -output_drc $build/reports/scan_repair_drc.rpt \
+    -droute_end_iter $::env(FLOW_DROUTE_ITERATIONS) \
+    -verbose 1
+}
+write_db $build/5_3_scan_repair.odb
