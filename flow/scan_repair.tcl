@@ -10,24 +10,28 @@ source flow/corners.tcl
 source flow/route_layers.tcl
 source $::env(SCAN_TCL)
 
-# Flop or port that drives a pin through buffers, by name, in a database of its own
+# Output pin that drives a net, or ""
+proc repair_driver { net } {
+  if { $net eq "NULL" } {
+    return ""
+  }
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Flop that drives a pin through buffers, as its instance and pin names
 proc repair_source_name { iterm } {
-  set net [$iterm getNet]
-  while { $net ne "NULL" } {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if { [$pin isOutputSignal] } {
-        set driver $pin
-      }
-    }
-    if { $driver eq "" } {
-      return ""
-    }
+  set driver [repair_driver [$iterm getNet]]
+  while { $driver ne "" } {
     set inst [$driver getInst]
     if { ![scan_is_buffer [[$inst getMaster] getName]] } {
       return [list [$inst getName] [[$driver getMTerm] getName]]
     }
-    set net [[$inst findITerm A] getNet]
+    set driver [repair_driver [[$inst findITerm A] getNet]]
   }
   return ""
 }
@@ -63,76 +67,49 @@ foreach bterm [$block getBTerms] {
   }
   incr port_count
 
-  # Walk from the port while each net drives only the pin behind it
+  # The pin that the reorder moved: the end of the port's buffer path in the clock-tree
+  # stage's database, and the flop that drove it there
+  set reference_port [$reference_block findBTerm [$bterm getName]]
+  set entry $reference_port
+  set driver [repair_driver [$entry getNet]]
+  while { $driver ne "" && [scan_is_buffer [[[$driver getInst] getMaster] getName]] } {
+    set entry [[$driver getInst] findITerm A]
+    set driver [repair_driver [$entry getNet]]
+  }
+  if { $driver eq "" || [string match "*dbBTerm*" $entry] } {
+    continue
+  }
+  set source_name [[$driver getInst] getName]
+  set source_pin [[$driver getMTerm] getName]
+  set moved_inst [$block findInst [[$entry getInst] getName]]
+  if { $moved_inst eq "NULL" } {
+    error "scan repair: [[$entry getInst] getName] is missing"
+  }
+  set moved [$moved_inst findITerm [[$entry getMTerm] getName]]
+  if { [lindex [repair_source_name $moved] 0] eq $source_name } {
+    continue
+  }
+
+  # Walk from the port while each net drives only the pin behind it. A walk that reaches the
+  # moved pin found no logic on the path, and the reorder was right there.
   set load $bterm
-  set shared ""
-  while { 1 } {
-    set driver [scan_driver [$load getNet]]
-    if { $driver eq "" || [string match "*dbBTerm*" $driver] } {
-      break
-    }
-    set inst [$driver getInst]
-    if { ![scan_is_buffer [[$inst getMaster] getName]] } {
+  set shared 0
+  while { $load ne $moved } {
+    set driver [repair_driver [$load getNet]]
+    if { $driver eq "" || ![scan_is_buffer [[[$driver getInst] getMaster] getName]] } {
       break
     }
     if { [repair_sinks [$load getNet]] > 1 } {
-      set shared $inst
+      set shared 1
       break
     }
-    set load [$inst findITerm A]
+    set load [[$driver getInst] findITerm A]
   }
-  if { $shared eq "" } {
+  if { !$shared } {
     continue
-  }
-
-  # The pin that the reorder moved: the input of the last buffer before the flop
-  set moved [$shared findITerm A]
-  while { 1 } {
-    set driver [scan_driver [$moved getNet]]
-    set inst [$driver getInst]
-    if { ![scan_is_buffer [[$inst getMaster] getName]] } {
-      break
-    }
-    set moved [$inst findITerm A]
   }
   set last_net [$moved getNet]
-  set moved_inst [$moved getInst]
-
-  # The flop that drove the logic behind the shared buffer before the reorder, found from the
-  # first of those loads that the clock-tree stage's database holds
-  set source ""
-  set nets [list [$shared findITerm Y]]
-  for { set depth 0 } { $depth < 6 && $source eq "" && [llength $nets] > 0 } { incr depth } {
-    set next_nets {}
-    foreach output $nets {
-      foreach sink [[$output getNet] getITerms] {
-        if { ![$sink isInputSignal] || $sink eq $load } {
-          continue
-        }
-        set reference_inst [$reference_block findInst [[$sink getInst] getName]]
-        if { $reference_inst ne "NULL" } {
-          set source [repair_source_name [$reference_inst findITerm [[$sink getMTerm] getName]]]
-          if { $source ne "" } {
-            break
-          }
-        } elseif { [scan_is_buffer [[[$sink getInst] getMaster] getName]] } {
-          lappend next_nets [[$sink getInst] findITerm Y]
-        }
-      }
-      if { $source ne "" } {
-        break
-      }
-    }
-    set nets $next_nets
-  }
-  if { $source eq "" } {
-    error "scan repair: no load behind [$shared getName] is in the clock-tree stage's database"
-  }
-  lassign $source source_name source_pin
-  set driver [scan_driver $last_net]
-  if { [[$driver getInst] getName] eq $source_name } {
-    continue
-  }
+  set driver [repair_driver $last_net]
   set source_inst [$block findInst $source_name]
   if { $source_inst eq "NULL" } {
     error "scan repair: $source_name is missing"
