@@ -44,6 +44,8 @@ run   description                        stage       WNS (ps)    TNS (ps)    hol
 32    link_tx south of the band          groute[20]  -39.3       -79.2       -105.8   0         \-      \-           12,475 um2
 33    run 32, check macro at south edge  repair[21]  0.0         0.0         0.0      631       \-      \-           11,877 um2
 34    run 33, free placement             repair[21]  -67.8       -191.2      0.0      142       \-      \-           12,096 um2
+35    east half routed, RTL repairs      final[22]   0.0         0.0         -103.8   0         0       70,285       \-
+36    run 35, ECO hold chains            eco[23]     \-          \-          \-       \-        \-      \-           \-
 ====  =================================  ==========  ==========  ==========  =======  ========  ======  ===========  ================
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:
@@ -62,7 +64,9 @@ chains at global route" "Run 23: the whole flow rebuilt with hold chains at glob
 route through two router passes", "Run 25: run 23's global route through the whole router and
 sign-off", "Run 26: transmit flit registers placed under the replay macros", "Run 27: make signoff
 from a clean checkout in one go", "Run 28: the ECO stage with its constraints read after the
-parasitics" and "Run 29: transmit flit registers placed in the corridor".
+parasitics", "Run 29: transmit flit registers placed in the corridor", "Runs 30 to 34: east half
+redrawn, judged at global route" and "Run 35: the redrawn east half and the two RTL repairs, make
+signoff" (runs 35 to 37).
 Hold is the worst hold slack at FF in ps. [1] Run 07's detailed route was stopped at 80% of its
 first pass with 28,950 markers, so its last figures are those of global route. [2] Run 09 stopped
 detailed route after its first pass and skipped the ECO stage; its figures are the flow's own on the
@@ -116,6 +120,12 @@ final whole route (hold on global-route parasitics); the router was started on i
 two passes (22,001 and 2,866 markers).
 [21] Figures of the repair stage; overflow from a 3-iteration global route of its database. Run
 33's stage global route did not end.
+[22] Run 35 is ``make signoff`` from an empty build folder at commit 9e0ece2 (12 threads), the
+router ending with no marker after 18 passes; its figures are the flow's own on its extracted
+wires after the flavour-swap ECO, and the cell count is the ECO's. Its final netlist differed from
+synthesis at 16 registers (the scan reorder's fault), and its sign-off run was stopped.
+[23] Run 36 put the ECO's 1,289 hold buffers into run 35's route; the router's first incremental
+pass had reached 10% after 10 minutes and was stopped.
 
 
 History
