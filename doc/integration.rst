@@ -24,19 +24,19 @@ clk_ring     200 MHz     the register ring's clock
 - Inside the block the limits are 350 ps of insertion delay on ``clk_link``, offsets
   included, 350 ps of insertion and 80 ps of skew on ``clk_mesh`` to match the
   neighbours' mesh stages, and port registers within 25 ps of their mean arrival on
-  ``clk_link`` and 20 ps on ``clk_mesh``. Run 27, the last whole run, measured the
-  figures below on its final database with extracted parasitics at SS. The two
-  ``clk_link`` limits are not met.
+  ``clk_link`` and 20 ps on ``clk_mesh``. Run 35, the last whole run, measured the
+  ``clk_link`` figures below on its extracted wires at SS, and none of its ``clk_link``
+  limits is met. ``clk_mesh`` was last measured on run 27's final database.
 
-  ========================================= ======== ========
-  figure                                    limit    run 27
-  ========================================= ======== ========
-  ``clk_link`` insertion, offsets included  350 ps   452.9 ps
-  ``clk_link`` port registers from mean     25 ps    40.7 ps
-  ``clk_mesh`` insertion                    350 ps   269.9 ps
-  ``clk_mesh`` skew                         80 ps    26.6 ps
-  ``clk_mesh`` port registers from mean     20 ps    18.7 ps
-  ========================================= ======== ========
+  ========================================= ======== ======== ======
+  figure                                    limit    measured run
+  ========================================= ======== ======== ======
+  ``clk_link`` insertion, offsets included  350 ps   583.2 ps 35
+  ``clk_link`` port registers from mean     25 ps    27.1 ps  35
+  ``clk_mesh`` insertion                    350 ps   269.9 ps 27
+  ``clk_mesh`` skew                         80 ps    26.6 ps  27
+  ``clk_mesh`` port registers from mean     20 ps    18.7 ps  27
+  ========================================= ======== ======== ======
 
 - Each reset is active low, may be asynchronous to its clock, and must be held low for
   at least 4 cycles of its clock. The block synchronizes it in its own domain.

@@ -11,32 +11,33 @@ one flat level `frq`, with 9 SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture is the final database of run 27 (`make signoff` from a clean checkout), one colour
+The picture is the final database of run 35 (`make signoff` from a clean checkout), one colour
 for each unit: host input (orange), translation (red), window (pink), issue (yellow), tracker
 (violet), response (green), transmit and replay (light blue), receive (dark blue), mesh stages (grey,
 at the ends of the corridor), ring (black), SRAM macros (dark grey); light grey cells are clock,
 repair and hold buffers, which belong to no unit. `make picture` draws it from the final database.
 
-**Status: not signed off.** The last whole run is run 27: `make signoff FLOW_THREADS=10
-SIGNOFF_THREADS=10` in a clean clone of commit 1e49d4a with an empty build folder, RTL to GDS and
-the whole sign-off command in 4 h 33 min. The sign-off command said **SIGNOFF FAIL** (24 checks
-pass; slack and record failed, clocks and electrical open). Routing, DRC (85 of 425 windows run),
-LVS and IR drop pass, and setup inside the block is met at every corner. The RTL is frozen and the
-outline is fixed at 249.48 x 166.32 um (41,494 um2).
-
-Since run 27 the east half is redrawn (runs 30 to 34, judged at global route, no routed run yet):
-the tracker macros moved to the north half, `link_tx` to the east edge's lower half with its flit
-registers beside their pins, and a row strip east of the replay band. The scan chains are ordered
-again by clock tree after the skew schedule, and the ECO and a new clock ECO stage read their
-constraints after the extracted wires. See "Runs 30 to 34: east half redrawn, judged at global
-route" for the figures and for what is still open there.
+**Status: not signed off.** The last whole run is run 35: `make signoff FLOW_THREADS=12
+SIGNOFF_THREADS=12` in a clean clone of commit 9e0ece2 with an empty build folder. It carries the
+redrawn east half (trackers in the north half, `link_tx` on the east edge's lower half beside its
+flit registers) and the two RTL repairs of that commit (the write window at a depth of 128, and
+empty header flits in the receive buffer). Its route is clean after 18 router passes, and setup is
+met at every corner, the `link_tx_flit` outputs included. Its sign-off run found the final netlist
+different from synthesis at 16 registers and was stopped: the skew stage's scan reorder had
+joined 8 of the 32 `scan_out` ports at buffers that also drove logic. The stage
+`flow/scan_repair.tcl` now puts those nets back on the routed database (a trial written without
+routing passed the sign-off command's equivalence check). Run 37 takes run 35's ECO database
+through it, the clock ECO, the final stage and the sign-off command; it had not ended when this
+was written, so no figure below is from it. The RTL is frozen and the outline is fixed at
+249.48 x 166.32 um (41,494 um2).
 
 ## Targets and results
 
-Figures name their run (see `runs/`). Timing is at SS for setup and FF for hold. Run 27 figures
-are from the whole `signoff run` of `make signoff` at commit 1e49d4a (the router's whole run and
-the flavour-swap ECO) and from `make checks` on its final database with the extracted SPEF, unless
-a row says otherwise; TNS is the sum that the command's slack items give.
+Figures name their run (see `runs/`). Timing is at SS for setup and FF for hold. Run 35 figures
+come from its flow and from the checks that its sign-off run printed before it was stopped, on a
+final netlist that differs from synthesis at 16 registers (see the status above); the project's
+own clock checks (`make checks`) and the sign-off checks that had not printed were not run on it,
+and those rows keep run 27's figures. TNS is the sum that the command's slack items give.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -44,46 +45,52 @@ a row says otherwise; TNS is the sum that the command's slack items give.
 | request to header flit without contention | at most 7 cycles | 7 | bench latency run, commit ea9a51d |
 | bench runs, coverage | all pass, 90% lines and branches | all pass; 100% lines, 99.6% branches | sign-off function checks, commit fc8b94f |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (survivors below) | sign-off function checks, commit fc8b94f |
-| instances | about 48,000 | 51,089 at synthesis, 79,696 after routing (cells of the final database, fillers aside) | run 27 (run 25: 75,944) |
+| instances | about 48,000 | 50,847 at synthesis, 70,285 after routing (cells of the ECO stage's database, before fill) | run 35 (run 27: 51,089 and 79,696) |
 | write-window depth | 64 to 128 | 64; the hazards run also passes at 128 (`make bench-depth`) | run 01; commit fc8b94f |
 | utilization after the scan swap | 48% | 48.26% (core 236.52 x 157.68 um, die 249.48 x 166.32 um) | run 07 |
-| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the final netlist | run 27 (runs 13 to 25: pass) |
-| logic checks (size, structure, equivalence, RTL match, crossings, gate-level bench) | pass | all pass on the final netlist | runs 13, 23, 25 and 27 |
-| clk_link setup, func | no negative slack | met at SS, TT and FF; output setup **-158.5 ps** at SS (6 `link_tx_flit` outputs, TNS -366.6 ps), **-69.5 ps** at TT and **-15.1 ps** at FF (1 output each) | run 27 (run 25: -171.7 ps inside, outputs -78.0 ps) |
-| clk_link hold, func | no negative slack | **-14.3 ps** at FF (74 endpoints, TNS -185.5 ps: 45 `mesh_in_data` inputs, 28 scan inputs, 1 other); TT and SS met | run 27 (run 25: -16.6 ps at 113; run 28, run 25's route with the reordered ECO: 46) |
-| shift mode | no negative slack | hold **-18.2 ps** at FF (76 endpoints, TNS -207.9 ps), **-8.2 ps** at SS and **-15.5 ps** at TT (1 endpoint, from `scan_in[13]`); setup met at SS, TT and FF | run 27 (run 25: -16.6 ps at 114) |
-| clk_mesh setup and hold | no negative slack | setup met; the FF hold misses at `mesh_in_data` inputs are counted under clk_link hold above | run 27 |
-| slew | Liberty's and the SDC's 320 ps | **203 pins over at SS** (63 at TT, 56 at FF), worst 0.833 ns at a wire buffer on a `link_tx_flit` output path | run 27 (run 25: 217; run 13: 344 at SS) |
-| clk_link insertion, offsets included | at most 350 ps | **452.9 ps** (run 25: 451.0 ps, run 13: 450.4 ps) | run 27 |
-| clk_link skew outside the scheduled groups | at most 80 ps | **104.2 ps**, 322.6 to 426.8 ps (run 25: 90.6 ps, run 19: 121.2 ps) | run 27 |
-| clk_link port registers | within 25 ps of their mean | **40.7 ps** (run 25: 50.3 ps); sign-off's port skew passes | run 27 |
-| scheduled offsets | within 120 ps, each within 15 ps of schedule | all within 120 ps; **all six groups 19.4 to 49.1 ps from their targets** (replay_sram 49.1, replay_capture 33.3, loop_registers 30.1, translation_capture 29.1, tracker_sram 25.7, translation_sram 19.4) | run 27 (run 25: five of six) |
-| clk_mesh insertion and skew | at most 350 ps and 80 ps | 269.9 ps and 26.6 ps; port registers 18.7 ps from their mean (limit 20) | run 27 (run 25: port registers 22.6 ps) |
-| hold buffers at FF | under 8% of cell area | **8.08%** (15,100 cells, 1,039.7 um2) | run 27 (runs 23 to 25: 6.76%) |
-| SLVT share | at most 28% of cells | 5.93% | run 27 |
-| global route overflow | 0 | 0 | run 27 |
-| clock slew | at most 60 ps | **93.5 ps** at TT at 13 of 17,035 clock pins | run 27 (run 25: 132.9 ps at 22) |
-| detailed route, router's checker | no marker | no marker after 14 passes; sign-off's routing check passes | run 27 (run 25: 1 after 64 passes) |
-| DRC | clean | no marker on the 85 of 425 windows that the deck ran (outside the 16 rules that stock blocks break too); the other windows were not checked | run 27 |
-| LVS | clean | pass: no short, open or port error (the command traces the GDS's metal to the cells' pins; ASAP7 has no LVS deck) | runs 25 and 27 |
-| static IR drop per rail | within 2% | VDD 1.97% (13.8 mV), VSS 1.66% (11.6 mV) | run 27, sign-off's ir check |
-| power | figure only | 128.01 mW (the sign-off command's figure, workload at TT) | run 27 |
+| scan chains | 32: 28 / 3 / 1 | 32: 28 / 3 / 1, 17,035 flops; shift simulation passes on the final netlist | run 27; not run on run 35 |
+| logic checks (size, structure, equivalence, RTL match, crossings, gate-level bench) | pass | **equivalence, RTL match and the gate-level bench fail** on the final netlist (16 registers, the scan reorder's fault); size, structure and crossings pass | run 35 (run 27: all pass) |
+| clk_link setup, func | no negative slack | met at SS, TT and FF, the `link_tx_flit` outputs included | run 35 (run 27: outputs -158.5 ps at SS) |
+| clk_link hold, func | no negative slack | **-103.8 ps** at FF (649 endpoints, TNS -29.96 ns), **-84.2 ps** at TT (399), **-58.8 ps** at SS (134): issue data registers into the packer, whose clock trunk global route detoured | run 35 (run 27: -14.3 ps at FF at 74) |
+| shift mode | no negative slack | hold **-103.8 ps** at FF (1,314 endpoints, TNS -37.21 ns), **-84.2 ps** at TT (538), **-58.8 ps** at SS (142); setup met | run 35 (run 27: -18.2 ps at FF at 76) |
+| clk_mesh setup and hold | no negative slack | setup met; hold -13.0 ps at FF at 30 endpoints on the flow's own extraction after the ECO | run 35 (flow) |
+| slew | Liberty's and the SDC's 320 ps | **131 pins over at SS** (23 at TT, 11 at FF), worst 0.510 ns at `link_tx_flit[18]`'s register input | run 35 (run 27: 203 at SS) |
+| clk_link insertion, offsets included | at most 350 ps | **583.2 ps** on extracted wires (412 ps at the skew stage on estimates) | run 35, the clock ECO stage's figure (run 27, `make checks`: 452.9 ps) |
+| clk_link skew outside the scheduled groups | at most 80 ps | **189.1 ps** on extracted wires (80.4 ps at the skew stage) | run 35, the clock ECO stage's figure (run 27: 104.2 ps) |
+| clk_link port registers | within 25 ps of their mean | **27.1 ps** after the clock ECO (31.7 ps before) | run 35, the clock ECO stage's figure (run 27: 40.7 ps) |
+| scheduled offsets | within 120 ps, each within 15 ps of schedule | **replay_capture 159.6 ps, loop_registers 57.9, tracker_sram 22.5 and translation_capture 20.2 ps from their targets**; translation_sram 0.1 and replay_sram 9.9 | run 35, the clock ECO stage's figure (run 27: all six 19.4 to 49.1 ps off) |
+| clk_mesh insertion and skew | at most 350 ps and 80 ps | 269.9 ps and 26.6 ps; port registers 18.7 ps from their mean (limit 20) | run 27; not measured on run 35 |
+| hold buffers at FF | under 8% of cell area | **8.08%** (15,100 cells, 1,039.7 um2) | run 27; not measured on run 35 (its repair stage: 4,274 cells, 2.61%) |
+| SLVT share | at most 28% of cells | 6.76% (4,752 of 70,285 cells) | run 35, the ECO stage's figure (run 27: 5.93%) |
+| global route overflow | 0 | 0, after 22 extra iterations | run 35 |
+| clock slew | at most 60 ps | **93.5 ps** at TT at 13 of 17,035 clock pins | run 27; not run on run 35 |
+| detailed route, router's checker | no marker | no marker after 18 passes; sign-off's routing check passes | run 35 (run 27: 14 passes) |
+| DRC | clean | no marker on the 85 of 425 windows that the deck ran (outside the 16 rules that stock blocks break too); the other windows were not checked | run 35 |
+| LVS | clean | pass: no short, open or port error (the command traces the GDS's metal to the cells' pins; ASAP7 has no LVS deck) | run 35 |
+| static IR drop per rail | within 2% | VDD 1.97% (13.8 mV), VSS 1.66% (11.6 mV) | run 27; on run 35 the check could not run, since its workload fails on the faulty netlist |
+| power | figure only | 128.01 mW (the sign-off command's figure, workload at TT) | run 27; not measured on run 35 |
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure. From run 27:
+Each miss stands in `signoff/pending` with its figure. From run 35:
 
-- `link_tx_flit` output setup, -158.5 ps at SS (6 outputs), and 203 pins over the slew limit at
-  SS: the ports lay behind the replay band. Runs 30 to 34 move them; not yet routed.
-- Hold at FF, -14.3 ps at 74 endpoints (func) and -18.2 ps at 76 (shift): `mesh_in_data` and scan
-  inputs. Since then the global-route stage keeps 20 ps of hold margin on those inputs and times
-  `scan_in` as shift mode does.
-- clk_link insertion 452.9 ps (limit 350), skew outside the groups 104.2 ps (80), port registers
-  40.7 ps (25), all six scheduled groups 19.4 to 49.1 ps off their targets (15), clock slew 93.5 ps
-  at TT (60). The schedule's late offsets (+20 and +40 ps) sit on a balanced latency of about
-  380 ps, so insertion cannot meet 350 ps until the balanced tree is about 310 ps.
-- Hold buffers 8.08% of cell area (limit under 8%); the chains ordered by clock tree took the
-  repair stage's hold buffers from 6,794 to 4,554 to 4,590 (runs 27, 32, 33).
+- The final netlist differs from synthesis at 16 registers until the scan repair stage has run
+  (run 37). The skew stage's scan reorder still joins a `scan_out` port at a pin that can also
+  drive logic; `flow/scan_repair.tcl` restores those nets on the routed database. Mending the
+  reorder itself changes every stage after the skew stage, so it waits for the next whole run.
+- Hold at every corner, -103.8 ps at FF. The capture clock of the packer's data registers
+  arrives up to 153 ps after the launch clock at FF, because a few clock trunk nets south of the
+  replay band were routed two to four and a half times their length (global route needed 22
+  extra iterations to remove overflow on this floorplan). The skew and repair stages work on
+  estimates and cannot see it, and the ECO's flavour swaps do not reach 100 ps. The ECO's hold
+  chains (1,289 buffers) cost a whole router pass on the routed database (run 36, stopped). The
+  next whole run needs the clock trunks routed ahead of the signal nets.
+- The same detours give 583.2 ps of clk_link insertion (limit 350), 189.1 ps of skew (80), port
+  registers 27.1 ps from their mean (25) and four scheduled groups off their targets.
+- 131 pins over the slew limit at SS (23 at TT, 11 at FF), on `link_tx_flit` register inputs and
+  wire buffers near the transmit side.
+- From run 27, not measured since: hold buffers 8.08% of cell area (limit under 8%) and clock slew
+  93.5 ps at TT (60).
 
 Mutants that sign-off's draw leaves alive (commit fc8b94f): `u_issue.issue_window[6]` and the
 `ready` term of the window's chosen entry, each stuck, change nothing at the default depth of 64
