@@ -125,3 +125,10 @@ A first form of the repair took the flop from the loads behind the shared buffer
 without routing, it left 1,042 registers different from synthesis, because scan inputs were
 among those loads. The form above, written out the same way, passed the sign-off command's
 equivalence check (6 of 6 items) before it was routed.
+
+Run 37 then ran the repair stage on run 35's ECO database with ``make signoff FLOW_THREADS=14
+SIGNOFF_THREADS=14`` at commit 0f5e123, in a copy of run 35's build folder, so that make ran
+only the stages after the ECO. The router's first pass over the die, which an incremental route
+makes whatever the size of the change, left 4,449 markers after 47 minutes, and its second pass
+was still running when this record was written. The clock ECO, the final stage and the sign-off
+command on the repaired database have therefore not run.
