@@ -46,7 +46,7 @@ run   description                        stage       WNS (ps)    TNS (ps)    hol
 34    run 33, free placement             repair[21]  -67.8       -191.2      0.0      142       \-      \-           12,096 um2
 35    east half routed, RTL repairs      final[22]   0.0         0.0         -103.8   0         0       70,285       \-
 36    run 35, ECO hold chains            eco[23]     \-          \-          \-       \-        \-      \-           \-
-37    run 35, scan output repair         droute[24]  \-          \-          \-       \-        4,449   \-           \-
+37    run 35, scan output repair         droute[24]  \-          \-          \-       \-        4,228   \-           \-
 ====  =================================  ==========  ==========  ==========  =======  ========  ======  ===========  ================
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:
@@ -128,8 +128,8 @@ synthesis at 16 registers (the scan reorder's fault), and its sign-off run was s
 [23] Run 36 put the ECO's 1,289 hold buffers into run 35's route; the router's first incremental
 pass had reached 10% after 10 minutes and was stopped.
 [24] Run 37 ran ``flow/scan_repair.tcl`` on run 35's ECO database (commit 0f5e123, 14 threads).
-Its router's first pass over the die left 4,449 markers after 47 minutes, and the run had not
-ended when this table was written; DRC is that pass's marker count.
+Its router's first pass over the die left 4,449 markers after 47 minutes and its second 4,228
+after 40 more, and the run was stopped; DRC is the second pass's marker count.
 
 
 History

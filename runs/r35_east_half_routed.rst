@@ -130,5 +130,8 @@ Run 37 then ran the repair stage on run 35's ECO database with ``make signoff FL
 SIGNOFF_THREADS=14`` at commit 0f5e123, in a copy of run 35's build folder, so that make ran
 only the stages after the ECO. The router's first pass over the die, which an incremental route
 makes whatever the size of the change, left 4,449 markers after 47 minutes, and its second pass
-was still running when this record was written. The clock ECO, the final stage and the sign-off
-command on the repaired database have therefore not run.
+4,228 after 40 more. Run 35's own route, on the whole netlist, had gone from 22,414 to 2,830 in
+its first two passes. A route of 24 changed nets that leaves thousands of markers over the die
+was not diagnosed here (the markers' rules and places were not read). The run was stopped so
+that the work could land, and the clock ECO, the final stage and the sign-off command on the
+repaired database have not run.

@@ -26,9 +26,9 @@ met at every corner, the `link_tx_flit` outputs included. Its sign-off run found
 different from synthesis at 16 registers and was stopped: the skew stage's scan reorder had
 joined 8 of the 32 `scan_out` ports at buffers that also drove logic. The stage
 `flow/scan_repair.tcl` now puts those nets back on the routed database (a trial written without
-routing passed the sign-off command's equivalence check). Run 37 takes run 35's ECO database
-through it, the clock ECO, the final stage and the sign-off command; it had not ended when this
-was written, so no figure below is from it. The RTL is frozen and the outline is fixed at
+routing passed the sign-off command's equivalence check). Run 37 took run 35's ECO database
+through it, and its router's pass over the 24 changed nets ran at the pace of a whole route and
+left 4,228 markers after two passes; it was stopped, so no figure below is from it. The RTL is frozen and the outline is fixed at
 249.48 x 166.32 um (41,494 um2).
 
 ## Targets and results
@@ -74,8 +74,8 @@ and those rows keep run 27's figures. TNS is the sum that the command's slack it
 
 Each miss stands in `signoff/pending` with its figure. From run 35:
 
-- The final netlist differs from synthesis at 16 registers until the scan repair stage has run
-  (run 37). The skew stage's scan reorder still joins a `scan_out` port at a pin that can also
+- The final netlist differs from synthesis at 16 registers. The scan repair stage mends the
+  netlist, but its route did not converge in run 37. The skew stage's scan reorder still joins a `scan_out` port at a pin that can also
   drive logic; `flow/scan_repair.tcl` restores those nets on the routed database. Mending the
   reorder itself changes every stage after the skew stage, so it waits for the next whole run.
 - Hold at every corner, -103.8 ps at FF. The capture clock of the packer's data registers
