@@ -33,19 +33,30 @@ proc scan_chain_source { net } {
   return $driver
 }
 
-# The pin that joins the scan_out path to the last flop's QN net
+# The pin that joins the scan_out path to the last flop's QN net. The walk stops at a net that
+# also drives logic, since moving a pin behind it would move that logic too.
 proc scan_out_entry { bterm } {
   set load $bterm
   set driver [scan_driver [$bterm getNet]]
   while { $driver ne "" && ![string match "*dbBTerm*" $driver] } {
     set inst [$driver getInst]
-    if { ![scan_is_buffer [[$inst getMaster] getName]] } {
+    if { ![scan_is_buffer [[$inst getMaster] getName]] || [scan_net_sinks [$load getNet]] > 1 } {
       return $load
     }
     set load [$inst findITerm A]
     set driver [scan_driver [$load getNet]]
   }
   error "scan: [$bterm getName] is not driven by a flop"
+}
+
+proc scan_net_sinks { net } {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc scan_distance { point x y } {
