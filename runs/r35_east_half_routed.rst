@@ -135,3 +135,15 @@ its first two passes. A route of 24 changed nets that leaves thousands of marker
 was not diagnosed here (the markers' rules and places were not read). The run was stopped so
 that the work could land, and the clock ECO, the final stage and the sign-off command on the
 repaired database have not run.
+
+The reorder itself was then mended: the walk from a port stops at the first net that also drives
+logic. The skew stage of commit 17f1baa, run in a scratch folder on run 35's clock-tree database,
+passed the sign-off command's equivalence check at that stage and the scan shift simulation on
+its netlist:
+
+.. code-block:: text
+
+   scan: 17035 flops in 32 chains ordered by clock tree, 51 buffers of the old order removed
+   SCAN PASS 32 chains, 17035 flops, 692 bits a chain, longest chain 564
+
+No whole run has used it yet.

@@ -24,9 +24,10 @@ flit registers) and the two RTL repairs of that commit (the write window at a de
 empty header flits in the receive buffer). Its route is clean after 18 router passes, and setup is
 met at every corner, the `link_tx_flit` outputs included. Its sign-off run found the final netlist
 different from synthesis at 16 registers and was stopped: the skew stage's scan reorder had
-joined 8 of the 32 `scan_out` ports at buffers that also drove logic. The stage
-`flow/scan_repair.tcl` now puts those nets back on the routed database (a trial written without
-routing passed the sign-off command's equivalence check). Run 37 took run 35's ECO database
+joined 8 of the 32 `scan_out` ports at buffers that also drove logic. The reorder
+is now mended (commit 17f1baa), and the stage `flow/scan_repair.tcl` puts those nets back on run
+35's routed database (a trial written without routing passed the sign-off command's equivalence
+check). Run 37 took run 35's ECO database
 through it, and its router's pass over the 24 changed nets ran at the pace of a whole route and
 left 4,228 markers after two passes; it was stopped, so no figure below is from it. The RTL is frozen and the outline is fixed at
 249.48 x 166.32 um (41,494 um2).
@@ -74,10 +75,11 @@ and those rows keep run 27's figures. TNS is the sum that the command's slack it
 
 Each miss stands in `signoff/pending` with its figure. From run 35:
 
-- The final netlist differs from synthesis at 16 registers. The scan repair stage mends the
-  netlist, but its route did not converge in run 37. The skew stage's scan reorder still joins a `scan_out` port at a pin that can also
-  drive logic; `flow/scan_repair.tcl` restores those nets on the routed database. Mending the
-  reorder itself changes every stage after the skew stage, so it waits for the next whole run.
+- Run 35's final netlist differs from synthesis at 16 registers. The scan reorder is mended at
+  commit 17f1baa (the skew stage of that commit on run 35's clock-tree database passes the
+  equivalence check and the scan shift simulation), but no whole run has used it yet. For run
+  35's own database, `flow/scan_repair.tcl` puts the nets back; its route did not converge in
+  run 37, and on a database built with the mended reorder it finds nothing to do.
 - Hold at every corner, -103.8 ps at FF. The capture clock of the packer's data registers
   arrives up to 153 ps after the launch clock at FF, because a few clock trunk nets south of the
   replay band were routed two to four and a half times their length (global route needed 22
