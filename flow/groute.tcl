@@ -17,8 +17,21 @@ source flow/route_layers.tcl
 set_route_layers
 
 # GLOBAL ROUTE
+# Resistance-aware routing: the router weighs wire and via resistance for the clock nets and for
+# the nets with the worst slack when it picks their layers, instead of the free capacity alone.
+# Without it, run 35's clock trunks south of the replay band were routed two to four and a half
+# times their length on the lower layers (clknet_4_9__leaf_clk_link 287 um for a half-perimeter of
+# 102 um), and its hold missed by 103.8 ps at FF. Run 38 (scripts/groute_trial.tcl) routed run
+# 35's repair-stage database with the same settings otherwise, and read it on global-route
+# parasitics before any repair (one thread):
+#   without the option: clk_link insertion at SS 532.7 ps, skew 213.4 ps, setup WNS -165.9 ps
+#                       (323 endpoints), hold WNS at FF -88.4 ps (621), 1,207,240 um, 12 minutes
+#   with the option:    457.8 ps, 157.6 ps, -15.1 ps (29), -46.5 ps (303), 1,194,988 um, 16 minutes
+# Both needed 19 extra iterations to remove overflow. Every global route of this stage uses it;
+# its effect on the repair rounds' incremental routes was not measured apart.
+set grt_resistance -resistance_aware
 pin_access
-tee -file $build/reports/groute.txt [list global_route -congestion_iterations 30 -verbose \
+tee -file $build/reports/groute.txt [list global_route -congestion_iterations 30 -verbose $grt_resistance \
   -congestion_report_file $build/reports/congestion.rpt]
 
 # REPAIR ON ROUTED PARASITICS
@@ -138,7 +151,7 @@ proc repair_round { round } {
   set locked [lock_cells [list not_in_chain $round]]
   legalize_placed $build/reports/groute_chain_moves$round.txt
   unlock_cells $locked
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair$round.rpt
+  global_route -end_incremental -allow_congestion $::grt_resistance -congestion_report_file $build/reports/congestion_repair$round.rpt
   estimate_parasitics -global_routing
   report_slack_table $build/reports/groute_round$round.txt {slow fast}
 }
@@ -157,7 +170,7 @@ if { $misses > 0 } {
 # in a route that had none after the first). So the rounds' incremental routes may end congested,
 # and the whole design is routed again here with the first route's settings; the router then gets
 # this route, which has to end without overflow.
-tee -file $build/reports/groute_final.txt [list global_route -congestion_iterations 30 -verbose \
+tee -file $build/reports/groute_final.txt [list global_route -congestion_iterations 30 -verbose $grt_resistance \
   -congestion_report_file $build/reports/congestion_final.rpt]
 global_connect
 
