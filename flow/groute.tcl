@@ -24,9 +24,10 @@ set_route_layers
 # 102 um), and its hold missed by 103.8 ps at FF. Run 38 (scripts/groute_trial.tcl) routed run
 # 35's repair-stage database with the same settings otherwise, and read it on global-route
 # parasitics before any repair (one thread):
-#   without the option: clk_link insertion at SS 532.7 ps, skew 213.4 ps, setup WNS -165.9 ps
-#                       (323 endpoints), hold WNS at FF -88.4 ps (621), 1,207,240 um, 12 minutes
-#   with the option:    457.8 ps, 157.6 ps, -15.1 ps (29), -46.5 ps (303), 1,194,988 um, 16 minutes
+#   without the option: clk_link insertion at SS 487.9 ps and skew 192.9 ps (rising edges),
+#                       setup WNS -165.9 ps (323 endpoints), hold WNS at FF -88.4 ps (621),
+#                       1,207,240 um, 12 minutes
+#   with the option:    426.7 ps, 149.5 ps, -15.1 ps (29), -46.5 ps (303), 1,194,988 um, 16 minutes
 # Both needed 19 extra iterations to remove overflow. Every global route of this stage uses it;
 # its effect on the repair rounds' incremental routes was not measured apart.
 set grt_resistance -resistance_aware
