@@ -2,7 +2,7 @@ source flow/corners.tcl
 source flow/skew_schedule.tcl
 source flow/vt_swap.tcl
 source flow/hold_chain.tcl
-set input $build/5_3_scan_repair.odb
+set input $build/5_3_eco.odb
 read_db $input
 set block [ord::get_db_block]
 read_corners {slow fast}

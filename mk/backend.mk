@@ -59,19 +59,10 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_3_eco_apply.log flow/eco_apply.tcl
 
-# SCAN OUTPUT REPAIR ON THE ROUTED DATABASE
-# Puts back the logic that the skew stage's scan reorder took off its flop where a buffer on a
-# scan_out path also drove logic, and routes the changed nets (flow/scan_repair.tcl).
-stage_inputs_scan_repair = $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/4_1_cts.odb flow/scan_repair.tcl flow/route_layers.tcl $(SCAN_TCL) $(BACKEND_COMMON)
-stage_settings_scan_repair = FLOW_DROUTE_ITERATIONS=$(FLOW_DROUTE_ITERATIONS)
-
-$(FLOW_BUILD)/5_3_scan_repair.odb: $(FLOW_STAMPS)/scan_repair.sha
-	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_3_scan_repair.log flow/scan_repair.tcl
-
 # CLOCK ECO ON THE ROUTED DATABASE
 # Group landings and port-register spread measured on extracted parasitics and moved by flavour
 # swaps of the clock buffers, guarded by setup and hold (flow/clock_eco.tcl).
-stage_inputs_clock_eco = $(FLOW_BUILD)/5_3_scan_repair.odb flow/clock_eco.tcl flow/skew_schedule.tcl flow/vt_swap.tcl flow/hold_chain.tcl $(BACKEND_COMMON)
+stage_inputs_clock_eco = $(FLOW_BUILD)/5_3_eco.odb flow/clock_eco.tcl flow/skew_schedule.tcl flow/vt_swap.tcl flow/hold_chain.tcl $(BACKEND_COMMON)
 
 $(FLOW_BUILD)/5_4_clock_eco.odb: $(FLOW_STAMPS)/clock_eco.sha
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/5_4_clock_eco.log flow/clock_eco.tcl

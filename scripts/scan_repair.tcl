@@ -1,3 +1,9 @@
+# Outside the build and CI. This was the flow's stage between the ECO and the clock ECO at
+# commits 0f5e123 to 3c1c7e4 (make's stage scan_repair, 5_3_eco.odb and 4_1_cts.odb in,
+# 5_3_scan_repair.odb out); run 37 ran it at commit 0f5e123 on run 35's ECO database. Since the
+# reorder was mended (commit 17f1baa) it finds nothing to repair: on run 39's ECO database it
+# reported 0 of 32 scan_out paths repaired. To run it, check out one of those commits.
+#
 # Restores the functional nets that the scan reorder of the skew stage took over, on the routed
 # database. The reorder joined each scan_out port to its chain's new last flop at the first pin,
 # seen from the flop, that it found on the port's path through buffers. Where a buffer on that
