@@ -24,18 +24,19 @@ clk_ring     200 MHz     the register ring's clock
 - Inside the block the limits are 350 ps of insertion delay on ``clk_link``, offsets
   included, 350 ps of insertion and 80 ps of skew on ``clk_mesh`` to match the
   neighbours' mesh stages, and port registers within 25 ps of their mean arrival on
-  ``clk_link`` and 20 ps on ``clk_mesh``. Run 35, the last whole run, measured the
-  ``clk_link`` figures below on its extracted wires at SS, and none of its ``clk_link``
-  limits is met. ``clk_mesh`` was last measured on run 27's final database.
+  ``clk_link`` and 20 ps on ``clk_mesh``. Run 39, the last whole run, measured the figures
+  below on its final database's extracted wires at SS (``make checks``): the ``clk_link``
+  insertion is over its limit, and the port registers and every ``clk_mesh`` figure are within
+  theirs.
 
   ========================================= ======== ======== ======
   figure                                    limit    measured run
   ========================================= ======== ======== ======
-  ``clk_link`` insertion, offsets included  350 ps   583.2 ps 35
-  ``clk_link`` port registers from mean     25 ps    27.1 ps  35
-  ``clk_mesh`` insertion                    350 ps   269.9 ps 27
-  ``clk_mesh`` skew                         80 ps    26.6 ps  27
-  ``clk_mesh`` port registers from mean     20 ps    18.7 ps  27
+  ``clk_link`` insertion, offsets included  350 ps   410.1 ps 39
+  ``clk_link`` port registers from mean     25 ps    23.6 ps  39
+  ``clk_mesh`` insertion                    350 ps   257.7 ps 39
+  ``clk_mesh`` skew                         80 ps    20.4 ps  39
+  ``clk_mesh`` port registers from mean     20 ps    15.2 ps  39
   ========================================= ======== ======== ======
 
 - Each reset is active low, may be asynchronous to its clock, and must be held low for

@@ -47,6 +47,8 @@ run   description                        stage       WNS (ps)    TNS (ps)    hol
 35    east half routed, RTL repairs      final[22]   0.0         0.0         -103.8   0         0       70,285       \-
 36    run 35, ECO hold chains            eco[23]     \-          \-          \-       \-        \-      \-           \-
 37    run 35, scan output repair         droute[24]  \-          \-          \-       \-        4,228   \-           \-
+38    resistance-aware groute trial      groute[25]  -15.1       \-          -46.5    0         \-      \-           \-
+39    make signoff, resistance-aware     final[26]   -11.0       -56.8       0.0      0         0       68,844       12,089 um2
 ====  =================================  ==========  ==========  ==========  =======  ========  ======  ===========  ================
 
 Records: "Run 01: first synthesis and depth", "Run 02: first placement at depth 64", "Run 03:
@@ -66,8 +68,8 @@ route through two router passes", "Run 25: run 23's global route through the who
 sign-off", "Run 26: transmit flit registers placed under the replay macros", "Run 27: make signoff
 from a clean checkout in one go", "Run 28: the ECO stage with its constraints read after the
 parasitics", "Run 29: transmit flit registers placed in the corridor", "Runs 30 to 34: east half
-redrawn, judged at global route" and "Run 35: the redrawn east half and the two RTL repairs, make
-signoff" (runs 35 to 37).
+redrawn, judged at global route" "Run 35: the redrawn east half and the two RTL repairs, make
+signoff" (runs 35 to 37) and "Runs 38 and 39: resistance-aware global route, make signoff".
 Hold is the worst hold slack at FF in ps. [1] Run 07's detailed route was stopped at 80% of its
 first pass with 28,950 markers, so its last figures are those of global route. [2] Run 09 stopped
 detailed route after its first pass and skipped the ECO stage; its figures are the flow's own on the
@@ -130,6 +132,14 @@ pass had reached 10% after 10 minutes and was stopped.
 [24] Run 37 ran ``flow/scan_repair.tcl`` on run 35's ECO database (commit 0f5e123, 14 threads).
 Its router's first pass over the die left 4,449 markers after 47 minutes and its second 4,228
 after 40 more, and the run was stopped; DRC is the second pass's marker count.
+[25] Run 38 is one global route of run 35's repair-stage database with ``-resistance_aware``
+(``scripts/groute_trial.tcl``, commit ee00efe), read on global-route parasitics before any
+repair; the same route without the option read -165.9 ps of setup and -88.4 ps of hold.
+[26] Run 39 is ``make signoff`` from an empty build folder (12 threads), stages to repair at
+commit ee00efe and from global route on at commit 9c1cb3a. Its figures are the sign-off command's
+on the final database: setup at SS, hold at FF in func mode (met at every corner; shift mode
+misses by 10.0 ps at FF), DRC on the 85 windows that the deck ran, cells and area of the final
+database.
 
 
 History
