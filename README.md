@@ -26,8 +26,9 @@ the receive buffer), the scan reorder mended at commit 17f1baa, and resistance-a
 passes on it, hold is met in func mode at every corner, the route is clean after 12 router passes,
 and DRC (on the windows that the deck ran) and LVS pass. The sign-off command fails on setup at SS
 (-11.0 ps at 11 endpoints), shift-mode hold (-10.0 ps at FF, scan_en paths), VDD drop (2.01%
-against 2%), its figure record, and the clock insertion, skew and one group landing; slew is
-open. Later commits change no stage's behaviour: 3c1c7e4 and b2f598c touch a comment and a probe,
+against 2%) and its figure record, and leaves slew open; the project's own clock checks fail on
+clk_link insertion, skew and one group landing. Its equivalence, RTL, gate-level and clock checks
+failed only on run 35's pending rows, under which nothing failed any more; those rows are gone. Later commits change no stage's behaviour: 3c1c7e4 and b2f598c touch a comment and a probe,
 and 6c95cfe takes the scan output repair, which found nothing to do in run 39, out of the build
 (`make` at the head therefore redoes the clock ECO and the stages after it). The RTL is frozen and
 the outline is fixed at 249.48 x 166.32 um (41,494 um2).
